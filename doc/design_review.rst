@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, working concrete cases through it. A second
+set of cases came from a later reading of the plan and the requirements.
+The protocol models added their own findings. Each row gives the failing
+case, its severity, the fix, and the test or run that covers it. Bench
+cases are named as ``run/case`` of the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - A completion and a hit for one port reached its response register
+       in the same cycle, and the missed lookup's credit was never
+       returned.
+     - high
+     - A request holds its credit until its response is taken by the core;
+       a port whose completion or replay is issued in any lane has its
+       head issued in no lane in that cycle.
+     - TBD
+   * - DR-2
+     - One core's back-pressure stopped the whole block through a
+       completion waiting for a credit.
+     - high
+     - Completions use the credit that their request holds and never wait
+       on a core. Invalidation done waits only for responses formed before
+       the invalidation (second review, case 1).
+     - TBD
+   * - DR-3
+     - The miss queue matched only exact 4 KiB keys, so sixteen pages of
+       one unmapped 2 MiB page sent sixteen walks.
+     - medium
+     - A miss waits on an outstanding walk of its 2 MiB region; a fill
+       answers every waiting entry that it covers; fills to one set are
+       serialized by two bubble cycles; a lookup in flight when a fill is
+       written is replayed instead of walked.
+     - TBD
+   * - DR-4
+     - An invalidation by address missed outstanding walks of large pages,
+       and matched walks still answered with stale data.
+     - high
+     - Walks are compared on context and ``vpn[35:18]``; a matched walk's
+       fill is dropped and the walk sent again.
+     - TBD; Murphi model of the walker channel
+   * - DR-5
+     - After a reset of the block alone, a stale fill landed on a reused
+       entry.
+     - medium
+     - Fills echo the whole key and are dropped on a mismatch; after reset
+       no fill is accepted before the walker's reset acknowledge.
+     - TBD
+   * - DR-6
+     - A faulting fill gave its fault to merged requests of other access
+       types.
+     - medium
+     - The walker reports translation faults only; permissions are checked
+       for each request.
+     - TBD
+   * - DR-7
+     - The top's flops broke the scan chain limit and the top's cell
+       estimate.
+     - high
+     - 20 top chains (16 through one bank chain each, 4 of top flops only),
+       at most 1,500 flops each, balanced within 10%; counts at the first
+       synthesis replace the estimates.
+     - first synthesis of both levels (runs/); floorplan check
+   * - DR-8
+     - The clock budget had no margin for the SRAM lead and the trunk.
+     - medium
+     - SRAM clock pins balanced with the flops; insertion 280 ps to the
+       bank pins and 250 ps inside; skew 40 + 40 ps with 20 ps kept.
+     - not run yet: needs the clock trees
+   * - DR-9
+     - The bank's middle band could not hold the valid and LRU arrays.
+     - medium
+     - Valid flops in each pair's compare channel, the LRU array in the
+       interface strip, the band keeps the way select.
+     - bank placement (runs/)
+   * - DR-10
+     - The walker's 212 pins nearly filled the 12 um east opening.
+     - medium
+     - The inbound packet passes through the feedthrough of ``u_bank1``;
+       only the request bus and ``walker_pkt_ready`` use the east channel.
+     - top pin placement (runs/); flat timing of the feedthrough not run
+       yet
+   * - DR-11
+     - The IR-drop case counted each SRAM at about 4.3 mW.
+     - medium
+     - Sign-off reads SRAM Liberty copies without internal power and adds
+       1.5 mW for each SRAM.
+     - not run yet: needs the routed layout
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SR-1
+     - A hit response waiting in a full FIFO carried a translation that an
+       invalidation had removed, and done was sent before the core took
+       it.
+     - high
+     - Invalidation done waits until every response formed before the
+       invalidation took effect has been taken by its core. The walker
+       channel goes on taking fills meanwhile.
+     - TBD
+   * - SR-2
+     - Credits returned at the FIFO write let a thirteenth lookup reach a
+       full FIFO.
+     - high
+     - A credit returns when the core takes the response.
+     - TBD
+   * - SR-3
+     - An entry answered by another walk's fill was reused and then took
+       its own stale fill.
+     - high
+     - Such an entry is kept out of use and out of every match until its
+       own fill returns and is dropped.
+     - TBD
+   * - SR-4
+     - An address invalidation missed a walk of another ASID that returned
+       a global page.
+     - high
+     - Address invalidations compare outstanding walks without the ASID.
+     - TBD
+   * - SR-5
+     - After a reset alone, an old fill of another space, or of a key that
+       was asked again, answered a new request; an invalidation accepted
+       before the reset never got its done.
+     - high
+     - The fill echoes the space too. After reset the block sends a reset
+       notice and drops every packet until the walker's acknowledge, which
+       the walker sends after retiring old walks and closing old
+       invalidations.
+     - TBD
+   * - SR-6
+     - Holding ready and valid low while ``rst_n`` is low needs gating by
+       the raw reset, which can change outputs between clock edges.
+     - medium
+     - Ready and valid are driven from flops reset by the synchronized
+       reset. They fall within 4 cycles of ``rst_n`` falling; the minimum
+       reset length is 8 cycles.
+     - TBD

@@ -1,0 +1,247 @@
+Perdido-L2TLB specification
+===========================
+
+Perdido-L2TLB is the unified second-level TLB of one four-core cluster.
+Each core has its own request and response port, and one lookup per port
+can start every cycle. A lookup probes a banked 4 KiB array, a 2 MiB array
+and a 1 GiB array in parallel, and a lookup that misses in all three is
+sent to the cluster's page walker. The chip carries 32 copies, one per
+cluster. The block is built in ASAP7 at 1.0 GHz as a top level ``l2tlb``
+that holds four copies of one hardened partition ``l2tlb_bank`` and four
+SRAM macros, 36 macros in all.
+
+The ports, formats and ordering rules are given in the interface chapter,
+and the signals between units in the units chapter. This chapter gives the
+organization, the pipeline, the floorplan, the clocking and the sizes and
+margins derived from them.
+
+Organization
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Contents
+   * - ``l2tlb_port`` x4
+     - top
+     - Request skid buffer (2 entries, ready from a flop), response FIFO
+       (12 entries), response credits
+   * - ``l2tlb_ingress``
+     - top
+     - 4 KiB and 2 MiB index hashes, bank select, one round-robin
+       arbiter per bank lane over the four port heads and the internal
+       channel, issue registers
+   * - ``l2tlb_array2m`` x4
+     - top
+     - One 64x256 SRAM (two ways per word), 128 valid flops, 64 LRU
+       flops, two-way compare, read-modify-write fill path
+   * - ``l2tlb_array1g``
+     - top
+     - Eight entries in flops, four compare ports
+   * - ``l2tlb_merge``
+     - top
+     - Lane pipeline of operation fields, size pick, permission check,
+       response crossbar, miss push
+   * - ``l2tlb_missq``
+     - top
+     - Four miss FIFOs of 8 entries, 16 miss-queue entries with
+       match-and-allocate, walk requests, completions and replays
+   * - ``l2tlb_walker``
+     - top
+     - Walker packet decode, configuration registers, invalidation and
+       configuration sequencing, reset notice
+   * - ``l2tlb_bank`` x4
+     - partition
+     - Eight ways of 256x128 SRAM, 256 x 8 valid flops, 256 x 7
+       pseudo-LRU flops, compare, way select, parity check, the
+       invalidation sweep, and a 129-bit feedthrough
+   * - wrappers
+     - both
+     - ``sram_256x128``, ``sram_64x256``, ``clock_gate`` (ICGx1),
+       ``sync_cell`` (two-flop synchronizer)
+
+The bank has ``WAYS`` ways, 8 by default and 6 to 8 accepted. At 8 ways a
+bank holds 2,048 entries of 4 KiB, the block 8,192. The 2 MiB arrays hold
+512 entries and the 1 GiB array 8.
+
+Pipeline
+--------
+
+A hit takes 5 cycles from the port request register to the port response
+register, against the 6 allowed. The sixth cycle is kept for one pipeline
+station on the longest bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Level
+     - Work before the edge
+   * - 0
+     - port request register
+     - top
+     - input transport from the pin
+   * - 1
+     - issue register, one per lane
+     - top
+     - hashes, bank select, arbitration, credit and room checks
+   * - 2
+     - bank input register; 2 MiB input register
+     - bank; top
+     - issue bus to the bank
+   * - 3
+     - SRAM address latch; valid and LRU bits
+     - bank; top
+     - SRAM inputs, valid and LRU read
+   * - 4
+     - bank result register; 2 MiB result register
+     - bank; top
+     - SRAM read, compare, way select, parity; 1 GiB compare
+   * - 5
+     - port response register (FIFO write)
+     - top
+     - result bus, size pick, permission check, crossbar
+
+Every lane has the same latency, whatever the operation. Internal
+operations (fills, completions, replays, invalidations, sweeps and flushes)
+win their lane's arbiter over the port heads. A fill writes at edge 5 from
+the result register, so its lane issues nothing in the two cycles after it.
+
+Each bank serves one operation a cycle. With four saturated ports and banks
+chosen uniformly, head-of-line blocking alone gives about 2.62 lookups a
+cycle, against the 2.4 required, so the credit loops must not throttle a
+port. The credit loop of a port is 6 cycles (issue, four lane stages, the
+core's acceptance), so 12 credits leave a port unthrottled with a core
+that is ready every cycle. The peak is four a cycle when the four heads go
+to four banks.
+
+Miss handling
+-------------
+
+A miss is pushed into its lane's miss FIFO and from there, one a cycle,
+into the miss queue. The miss queue compares the key with all 16 entries
+and allocates in the same cycle, so a repeat miss in the next cycle
+merges. Only the first miss of a key, or of a 2 MiB region whose walk is
+outstanding, sends a walk. A fill answers every waiting entry that it
+covers, and each answered entry is sent back down its lane as a completion,
+one a cycle. A completion carries the credit that its request took at
+issue, so it never waits on a core.
+
+A lookup that was in flight when a fill was written would miss although the
+translation is now in the array. Every lookup in the lanes and every miss
+FIFO entry is therefore marked when a fill is written, and a marked miss
+that matches no waiting entry is looked up again (a replay) instead of
+being walked.
+
+A miss-queue entry that was answered by another walk's fill while its own
+walk is still out is kept out of use until that walk's fill has returned
+and been dropped. An invalidation marks every outstanding walk that it may
+cover, and the fill of a marked walk is dropped and the walk sent again.
+
+Floorplan
+---------
+
+The die is about 410 um wide and 392 um high. Two banks are stacked on each
+side of a 110 um central spine, with a 12 um plain channel between the
+stacked banks. ``u_bank0`` (north-west) and ``u_bank2`` (south-west) are
+placed R0, ``u_bank1`` (north-east) and ``u_bank3`` (south-east) mirrored
+about the vertical axis, so every bank's interface edge faces the spine.
+
+The spine holds the 2 MiB SRAM of each bank beside that bank, pins toward
+the spine's centre line, and a centre zone with the port registers,
+ingress, merge, miss queue, 1 GiB array, walker interface and clock root.
+Core 0 and core 1 pins are on the north edge and core 2 and core 3 pins on
+the south edge, inside the spine's width. The walker request bus and
+``walker_pkt_ready`` use the east channel. Clock, reset and scan enter on
+the west edge through the west channel.
+
+The inbound walker packet (``walker_pkt_valid`` and ``walker_pkt_data``,
+129 bits) would fill the 12 um east opening together with the request bus,
+so it passes through a buffered feedthrough of the bank master, near the
+bank's south end, from the outer edge to the interface edge. It is used in
+``u_bank1``, whose outer edge is the die's east edge. The copies in the
+other three banks have their inputs tied low at the top and their outputs
+open.
+
+A bank is about 150 x 190 um. Its eight SRAMs (16.72 x 84 um, pins on one
+long edge) stand in two rows of two facing pairs. The channel between the
+two SRAMs of a pair holds the compare logic and the valid flops of those
+two ways. The band across the middle, about 22 um, holds the way select.
+The interface strip along the spine edge holds the input and result
+registers and the LRU array. Utilization, counted as standard cells, taps
+and macros over the core area, is 52%.
+
+Partitions route and carry power on M1 to M6. The top routes signals on M1
+to M7. M8 and M9 carry power only.
+
+Clocking and reset
+------------------
+
+One clock, ``clk``, enters on the west edge. Its trunk runs through the
+west channel to a root in the middle of the spine, and an H from there
+reaches the four bank clock pins and the top's own sinks. Each bank builds
+its own tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Insertion to a bank clock pin
+     - at most 280 ps, the four within 20 ps
+   * - Insertion inside a bank
+     - at most 250 ps
+   * - Insertion, block clock port to any sink
+     - at most 600 ps (about 70 ps kept)
+   * - Skew inside a bank
+     - 40 ps
+   * - Skew between top and banks
+     - 40 ps
+   * - Skew, any two sinks
+     - at most 100 ps (20 ps kept)
+
+SRAM clock pins are balanced with the flops. The SRAMs need 50 ps of hold
+at the fast corner, which is met with delay cells, so room for about five
+buffers an input is kept beside the SRAM pins.
+
+Full scan uses SDFH flops swapped in by the flow. The top has 20 chains:
+16 pass through one bank chain each and take a share of the top's flops,
+and 4 hold top flops only. Chains are balanced within 10% and at most 1,500
+flops long. ``scan_en`` drives the test enable of every clock gate. Clock
+gates cover the valid and LRU arrays by set group, the miss-queue and FIFO
+entries, the 1 GiB entries and the configuration registers.
+
+The reset is described in the interface chapter.
+
+Timing targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Clock
+     - 1.0 GHz in ``func``, 100 MHz in ``shift``
+   * - Corners
+     - setup and hold at SS (0.63 V, 100 C) with 5% OCV; hold also at FF
+   * - Uncertainty
+     - setup 30 ps, hold 8 ps
+   * - Core ports
+     - input and output delay 350 ps
+   * - Walker ports
+     - input and output delay 550 ps
+   * - Bank inputs
+     - arrive by 550 ps; input register within 20 um of the pin
+   * - Bank outputs
+     - leave by 250 ps, from the result register
+   * - Feedthrough
+     - input to output at most 150 ps
+   * - SLVT share
+     - at most 28% of cells at each level
+   * - Static IR drop
+     - 1.0% in a bank plus 2.0% at the top, each rail, at TT, with each
+       SRAM at 1.5 mW

@@ -1,0 +1,259 @@
+module l2tlb_merge (
+  input           clk,
+  input           rst_n,
+  input           scan_en,
+
+  input  [3:0]    lane_valid,
+  input  [11:0]   lane_op,
+  input  [7:0]    lane_port,
+  input  [31:0]   lane_tag,
+  input  [7:0]    lane_access,
+  input  [279:0]  lane_key,
+  input  [7:0]    lane_size,
+  input  [3:0]    lane_fault,
+  input  [159:0]  lane_ppn,
+  input  [15:0]   lane_perm,
+  input  [15:0]   lane_attr,
+
+  input  [3:0]    bank_hit,
+  input  [159:0]  bank_ppn,
+  input  [15:0]   bank_perm,
+  input  [15:0]   bank_attr,
+  input  [3:0]    array2m_hit,
+  input  [123:0]  array2m_ppn,
+  input  [15:0]   array2m_perm,
+  input  [15:0]   array2m_attr,
+  input  [3:0]    array1g_hit,
+  input  [87:0]   array1g_ppn,
+  input  [15:0]   array1g_perm,
+  input  [15:0]   array1g_attr,
+  input           g1_fill,
+
+  output [3:0]    rsp_push,
+  output [255:0]  rsp_push_data,
+  output [3:0]    miss_valid,
+  output [319:0]  miss_req,
+  output [7:0]    miss_port,
+  output [3:0]    miss_seen,
+  output          fill_written,
+  output          lanes_idle
+);
+
+  localparam OP_LOOKUP = 3'd1;
+  localparam OP_FILL = 3'd2;
+  localparam OP_COMPLETE = 3'd7;
+
+  function permitted;
+    input [1:0] access;
+    input [2:0] perm;
+    begin
+      case (access)
+        2'd1:
+          permitted = perm[1];
+        2'd2:
+          permitted = perm[2];
+        default:
+          permitted = perm[0];
+      endcase
+    end
+  endfunction
+
+  reg reset_n_q;
+
+  always @(posedge clk)
+    reset_n_q <= rst_n;
+
+  wire [3:0]  filling;
+  wire [3:0]  busy;
+  wire [3:0]   respond;
+  wire [7:0]   respond_port;
+  wire [255:0] response;
+
+  assign fill_written = (|filling) | g1_fill;
+  assign lanes_idle = ~(|busy);
+
+  genvar b;
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_lane
+      wire [2:0]  op = lane_op[b*3 +: 3];
+      wire [1:0]  access = lane_access[b*2 +: 2];
+      wire [69:0] key = lane_key[b*70 +: 70];
+      wire [39:0] ppn = lane_ppn[b*40 +: 40];
+      wire [3:0]  perm = lane_perm[b*4 +: 4];
+      wire [3:0]  attr = lane_attr[b*4 +: 4];
+      wire [1:0]  size = (lane_size[b*2 +: 2] == 2'd3) ? 2'd0 : lane_size[b*2 +: 2];
+
+      // completion fields are formed here and ride in place of the key
+      reg  [39:0] filled_ppn;
+      wire [51:0] completion;
+
+      always @(*) begin
+        case (size)
+          2'd1:
+            filled_ppn = {ppn[39:9], key[8:0]};
+          2'd2:
+            filled_ppn = {ppn[39:18], key[17:0]};
+          default:
+            filled_ppn = ppn;
+        endcase
+      end
+
+      assign completion = lane_fault[b] ? {2'd1, size, 48'd0} :
+                          {permitted(access, perm[2:0]) ? 2'd0 : 2'd2, size, attr, perm, filled_ppn};
+
+      // operation fields, I+1 to I+3
+
+      reg         valid_1;
+      reg         valid_2;
+      reg         valid_3;
+      reg  [2:0]  op_1;
+      reg  [2:0]  op_2;
+      reg  [2:0]  op_3;
+      reg  [1:0]  port_1;
+      reg  [1:0]  port_2;
+      reg  [1:0]  port_3;
+      reg  [7:0]  tag_1;
+      reg  [7:0]  tag_2;
+      reg  [7:0]  tag_3;
+      reg  [1:0]  access_1;
+      reg  [1:0]  access_2;
+      reg  [1:0]  access_3;
+      reg         seen_1;
+      reg         seen_2;
+      reg         seen_3;
+      reg  [69:0] body_1;
+      reg  [69:0] body_2;
+      reg  [69:0] body_3;
+      wire        clk_1;
+      wire        clk_2;
+      wire        clk_3;
+
+      always @(posedge clk) begin
+        if (!reset_n_q) begin
+          valid_1 <= 1'b0;
+          valid_2 <= 1'b0;
+          valid_3 <= 1'b0;
+        end else begin
+          valid_1 <= lane_valid[b];
+          valid_2 <= valid_1;
+          valid_3 <= valid_2;
+        end
+      end
+
+      clock_gate u_gate_1 (
+        .clk         (clk),
+        .enable      (lane_valid[b]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_1)
+      );
+
+      clock_gate u_gate_2 (
+        .clk         (clk),
+        .enable      (valid_1),
+        .test_enable (scan_en),
+        .gated_clk   (clk_2)
+      );
+
+      clock_gate u_gate_3 (
+        .clk         (clk),
+        .enable      (valid_2),
+        .test_enable (scan_en),
+        .gated_clk   (clk_3)
+      );
+
+      // a lookup in flight when a fill is written is marked seen
+      always @(posedge clk_1) begin
+        op_1 <= op;
+        port_1 <= lane_port[b*2 +: 2];
+        tag_1 <= lane_tag[b*8 +: 8];
+        access_1 <= access;
+        seen_1 <= fill_written;
+        body_1 <= (op == OP_COMPLETE) ? {18'd0, completion} : key;
+      end
+
+      always @(posedge clk_2) begin
+        op_2 <= op_1;
+        port_2 <= port_1;
+        tag_2 <= tag_1;
+        access_2 <= access_1;
+        seen_2 <= seen_1 | fill_written;
+        body_2 <= body_1;
+      end
+
+      always @(posedge clk_3) begin
+        op_3 <= op_2;
+        port_3 <= port_2;
+        tag_3 <= tag_2;
+        access_3 <= access_2;
+        seen_3 <= seen_2 | fill_written;
+        body_3 <= body_2;
+      end
+
+      // size merge and permission check, into I+4
+
+      wire        lookup = valid_3 & (op_3 == OP_LOOKUP);
+      wire        complete = valid_3 & (op_3 == OP_COMPLETE);
+      wire [17:0] vpn = body_3[17:0];
+
+      wire hit_4k = bank_hit[b];
+      wire hit_2m = array2m_hit[b];
+      wire hit_1g = array1g_hit[b];
+      wire take_4k = hit_4k;
+      wire take_2m = ~hit_4k & hit_2m;
+      wire take_1g = ~hit_4k & ~hit_2m & hit_1g;
+      wire any_hit = hit_4k | hit_2m | hit_1g;
+
+      wire [39:0] ppn_4k = bank_ppn[b*40 +: 40];
+      wire [39:0] ppn_2m = {array2m_ppn[b*31 +: 31], vpn[8:0]};
+      wire [39:0] ppn_1g = {array1g_ppn[b*22 +: 22], vpn[17:0]};
+      wire [3:0]  perm_4k = bank_perm[b*4 +: 4];
+      wire [3:0]  perm_2m = array2m_perm[b*4 +: 4];
+      wire [3:0]  perm_1g = array1g_perm[b*4 +: 4];
+      wire [3:0]  attr_4k = bank_attr[b*4 +: 4];
+      wire [3:0]  attr_2m = array2m_attr[b*4 +: 4];
+      wire [3:0]  attr_1g = array1g_attr[b*4 +: 4];
+
+      wire allowed = (take_4k & permitted(access_3, perm_4k[2:0])) |
+                     (take_2m & permitted(access_3, perm_2m[2:0])) |
+                     (take_1g & permitted(access_3, perm_1g[2:0]));
+
+      wire [39:0] hit_ppn = ({40{take_4k}} & ppn_4k) | ({40{take_2m}} & ppn_2m) | ({40{take_1g}} & ppn_1g);
+      wire [3:0]  hit_perm = ({4{take_4k}} & perm_4k) | ({4{take_2m}} & perm_2m) | ({4{take_1g}} & perm_1g);
+      wire [3:0]  hit_attr = ({4{take_4k}} & attr_4k) | ({4{take_2m}} & attr_2m) | ({4{take_1g}} & attr_1g);
+      wire [51:0] hit_fields = {~allowed, 1'b0, take_1g, take_2m, hit_attr, hit_perm, hit_ppn};
+
+      assign respond[b] = complete | (lookup & any_hit);
+      assign respond_port[b*2 +: 2] = port_3;
+      assign response[b*64 +: 64] = {4'd0, tag_3, complete ? body_3[51:0] : hit_fields};
+
+      assign miss_valid[b] = lookup & ~any_hit;
+      assign miss_req[b*80 +: 80] = {tag_3, access_3, body_3};
+      assign miss_port[b*2 +: 2] = port_3;
+      assign miss_seen[b] = seen_3 | fill_written;
+
+      assign filling[b] = valid_3 & (op_3 == OP_FILL);
+      assign busy[b] = lane_valid[b] | valid_1 | valid_2 | valid_3;
+    end
+  endgenerate
+
+  // crossbar to the ports, at most one lane per port by construction
+
+  genvar p;
+  generate
+    for (p = 0; p < 4; p = p + 1) begin : g_port
+      wire [3:0] select;
+
+      assign select[0] = respond[0] & (respond_port[1:0] == p);
+      assign select[1] = respond[1] & (respond_port[3:2] == p);
+      assign select[2] = respond[2] & (respond_port[5:4] == p);
+      assign select[3] = respond[3] & (respond_port[7:6] == p);
+
+      assign rsp_push[p] = |select;
+      assign rsp_push_data[p*64 +: 64] = ({64{select[0]}} & response[63:0]) |
+                                         ({64{select[1]}} & response[127:64]) |
+                                         ({64{select[2]}} & response[191:128]) |
+                                         ({64{select[3]}} & response[255:192]);
+    end
+  endgenerate
+
+endmodule

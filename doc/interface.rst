@@ -305,9 +305,19 @@ enabled. The 4 KiB array is always enabled. A set never holds two valid
 entries for one page: a fill overwrites a valid entry of the same page,
 else an invalid way, else the pseudo-LRU victim.
 
-A fill is dropped without effect where its entry has no walk outstanding,
-where its echoed key differs from the entry's key, or before the reset
-acknowledge that follows a reset.
+The walker answers the walks of one entry in the order in which they were
+sent, so the answer to a walk that was sent again comes after the answer to
+the first walk. A fill is dropped without effect where its entry has no
+walk outstanding, where every request of its entry was already answered by
+another walk's fill, where its walk was matched by an invalidation (the
+walk is then sent again), where its echoed key differs from the entry's
+key, or before the reset acknowledge that follows a reset.
+
+A waiting request that a fill does not cover is walked on its own, and
+several such requests can be walked at once. A lookup that was in flight
+when a fill with a fault was answered is walked again, since nothing was
+installed. While the miss queue has a free entry and the walker answers
+within W cycles, every miss is answered within W + 100 cycles.
 
 Ordering rules
 --------------

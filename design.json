@@ -51,7 +51,8 @@
   "flow": {
     "config": "flow/l2tlb.tcl",
     "sdc": [
-      "constraints/l2tlb.func.sdc"
+      "constraints/l2tlb.func.sdc",
+      "constraints/l2tlb.shift.sdc"
     ]
   },
   "goal": {

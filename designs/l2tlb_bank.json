@@ -51,7 +51,8 @@
   "flow": {
     "config": "flow/l2tlb_bank.tcl",
     "sdc": [
-      "constraints/l2tlb_bank.func.sdc"
+      "constraints/l2tlb_bank.func.sdc",
+      "constraints/l2tlb_bank.shift.sdc"
     ]
   },
   "goal": {

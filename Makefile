@@ -1,0 +1,136 @@
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export TMPDIR := /tmp
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+-include model/model.mk
+
+# RTL files from a level's design description, else every file under rtl/
+design_files = $(or $(shell python3 -c 'import glob, json, sys; \
+  print(" ".join(f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p))))' $(1) 2>/dev/null),$(wildcard rtl/*.v))
+
+# A stage reruns when the content of its inputs changed, whatever the file
+# dates say: its .hash file is rewritten only when the digest moves.
+define hash
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# a tool's whole output goes to its log, and the log's tail to the terminal on failure
+define run
+	@echo "$(1): $(2), log in build/$(1)/logs/$(2).log"
+	@cd $(CURDIR) && $(3) > build/$(1)/logs/$(2).log 2>&1 || { tail -n 20 build/$(1)/logs/$(2).log; false; }
+endef
+
+openroad = DESIGN=$(1) $(3) openroad -threads $(THREADS) -no_init -no_splash -exit flow/$(2).tcl
+
+# one level: $(1) target prefix, $(2) design, $(3) RTL files, $(4) SDC files, $(5) views of hard blocks
+define level
+$(1)-synth: build/$(2)/1_synth.v
+$(1)-floorplan: build/$(2)/2_floorplan.odb
+$(1)-scan: build/$(2)/3_scan.odb
+$(1)-pdn: build/$(2)/4_pdn.odb
+$(1)-place: build/$(2)/5_place.odb
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place
+
+build/$(2)/1_synth.hash: $(3) flow/synth.tcl flow/$(2).tcl FORCE
+	$$(call hash,$(3))
+build/$(2)/1_synth.v: build/$(2)/1_synth.hash
+	$$(call run,$(2),1_synth,DESIGN=$(2) BUILD=build/$(2) RTL_FILES="$(3)" yosys -c flow/synth.tcl)
+
+build/$(2)/2_floorplan.hash: build/$(2)/1_synth.v flow/floorplan.tcl flow/floorplan_$(2).tcl flow/pins.tcl \
+    flow/load.tcl flow/$(2).tcl $(5) FORCE
+	$$(call hash)
+build/$(2)/2_floorplan.odb: build/$(2)/2_floorplan.hash
+	$$(call run,$(2),2_floorplan,$$(call openroad,$(2),floorplan))
+
+build/$(2)/3_scan.hash: build/$(2)/2_floorplan.odb flow/scan.tcl flow/load.tcl flow/$(2).tcl FORCE
+	$$(call hash)
+build/$(2)/3_scan.odb: build/$(2)/3_scan.hash
+	$$(call run,$(2),3_scan,$$(call openroad,$(2),scan))
+
+build/$(2)/4_pdn.hash: build/$(2)/3_scan.odb flow/pdn.tcl flow/load.tcl flow/$(2).tcl FORCE
+	$$(call hash)
+build/$(2)/4_pdn.odb: build/$(2)/4_pdn.hash
+	$$(call run,$(2),4_pdn,$$(call openroad,$(2),pdn))
+
+build/$(2)/5_place.hash: build/$(2)/4_pdn.odb flow/place.tcl flow/pins.tcl flow/stitch.tcl $(4) \
+    flow/load.tcl flow/$(2).tcl $(5) FORCE
+	$$(call hash)
+build/$(2)/5_place.odb: build/$(2)/5_place.hash
+	$$(call run,$(2),5_place,$$(call openroad,$(2),place,QT_QPA_PLATFORM=offscreen))
+	@grep -E '^(worst slack|tns|cells|Design area)' build/$(2)/logs/5_place.log
+endef
+
+bank_rtl := $(call design_files,designs/l2tlb_bank.json)
+top_rtl := $(call design_files,design.json)
+bank_sdc := constraints/l2tlb_bank.func.sdc constraints/l2tlb_bank.shift.sdc
+top_sdc := constraints/l2tlb.func.sdc constraints/l2tlb.shift.sdc
+bank_views := build/l2tlb_bank/l2tlb_bank.lef build/l2tlb_bank/l2tlb_bank_SS.lib \
+  build/l2tlb_bank/l2tlb_bank_TT.lib build/l2tlb_bank/l2tlb_bank_FF.lib build/l2tlb_bank/scan_chains.txt
+
+$(eval $(call level,bank,l2tlb_bank,$(bank_rtl),$(bank_sdc),))
+$(eval $(call level,top,l2tlb,$(top_rtl),$(top_sdc),$(bank_views)))
+
+# the placed bank's abstract and timing views for the top, one corner a session
+bank-views: $(bank_views)
+.PHONY: bank-views
+
+build/l2tlb_bank/scan_chains.txt: build/l2tlb_bank/5_place.odb
+	@test -s $@
+build/l2tlb_bank/views.hash: build/l2tlb_bank/5_place.odb flow/views.tcl $(bank_sdc) flow/load.tcl \
+    flow/l2tlb_bank.tcl FORCE
+	$(call hash)
+build/l2tlb_bank/l2tlb_bank.lef: build/l2tlb_bank/views.hash
+	$(call run,l2tlb_bank,views_SS,$(call openroad,l2tlb_bank,views,CORNER=SS))
+build/l2tlb_bank/l2tlb_bank_SS.lib: build/l2tlb_bank/l2tlb_bank.lef
+	@test -s $@
+build/l2tlb_bank/l2tlb_bank_%.lib: build/l2tlb_bank/views.hash
+	$(call run,l2tlb_bank,views_$*,$(call openroad,l2tlb_bank,views,CORNER=$*))
+
+# CI: the bank through placement, held to its constraints and floorplan rules
+ci-flow: bank-place
+	@$(MAKE) --no-print-directory check-floorplan LEVELS=l2tlb_bank
+.PHONY: ci-flow
+
+LEVELS ?= l2tlb_bank $(if $(wildcard build/l2tlb/5_place.odb),l2tlb)
+check-floorplan:
+	@status=0; for level in $(LEVELS); do \
+	  DESIGN=$$level openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	    > build/$$level/logs/check_floorplan.log 2>&1 || status=1; \
+	  grep -E '^(check|PASS|FAIL|INFO|Error)' build/$$level/logs/check_floorplan.log; \
+	done; exit $$status
+.PHONY: check-floorplan
+
+# constraints and taps of each level before routing: the bank placed, the top
+# synthesized (TOP_EARLY=build/l2tlb/5_place.odb after make top-place)
+TOP_EARLY ?= build/l2tlb/1_synth.v
+early: bank-place $(TOP_EARLY)
+	signoff run signoff/l2tlb_bank.toml --early build/l2tlb_bank/5_place.odb
+	signoff run signoff/l2tlb.toml --early $(TOP_EARLY)
+.PHONY: early
+
+# the test command named in the README: every step runs, and the last line counts them
+CI_STEPS ?= bench ci-flow early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+.PHONY: ci
+
+ci-bench:
+	signoff run signoff/l2tlb.toml --only lock,design,bench
+ci-ci-flow: ci-flow
+ci-early: early
+.PHONY: ci-bench ci-ci-flow ci-early
+
+FORCE:
+.PHONY: FORCE

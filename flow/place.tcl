@@ -1,0 +1,115 @@
+source flow/load.tcl
+read_db $build/4_pdn.odb
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# DFFHQx4 has no scan twin; the *xp* cells crowd the pins; SLVT only
+# where timing repair needs it
+set dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}]
+set_dont_use $dont_use
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+# nothing in the SDC unmatched, and every endpoint constrained
+utl::teeStringBegin
+read_sdc constraints/$design.func.sdc
+set sdc_log [utl::teeStringEnd]
+if {[regexp -line {^\[WARNING STA-\d+\] .* not found} $sdc_log]} {
+  error "the SDC names objects that do not exist"
+}
+if {![check_setup -verbose]} {
+  error "check_setup found unconstrained or unclocked logic"
+}
+
+# the flow leaves scan_en free, so that shift paths are repaired too
+unset_case_analysis [get_ports scan_en]
+
+# wirelength placement, pins at their cells, then the chains
+global_placement -skip_io -density $place_density
+source flow/pins.tcl
+source flow/stitch.tcl
+
+# every other port buffered at its pin, then timing-driven placement
+buffer_ports -inputs -outputs
+global_placement -timing_driven -density $place_density
+write_db $build/5_1_global_place.odb
+report_design_area
+
+# buffer_ports passes over an input that feeds a single buffer, which in a
+# feedthrough leaves the port to drive the wire across the block, and the
+# placer moves a buffer that is added earlier to the far end: give each such
+# input a buffer at its pin now
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set load [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$load getMaster] getName]]} {
+    continue
+  }
+  set through 0
+  foreach iterm [[[$load findITerm Y] getNet] getITerms] {
+    set next [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$next getMaster] getName]]
+        && [llength [[[$next findITerm Y] getNet] getBTerms]]} {
+      set through 1
+    }
+  }
+  if {!$through} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_L \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${name}_buffer -net_name ${name}_buffered
+}
+
+# repair at the slow corner
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports in the functional mode
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $build/reports/5_place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_place_drv.txt
+
+# cells by kind and flavour, taps aside
+set counts [dict create cells 0 flops 0 L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  dict incr counts cells
+  if {[string match SDFH* [$master getName]]} {
+    dict incr counts flops
+  }
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+    dict incr counts $flavour
+  }
+}
+dict with counts {
+  puts [format "cells %d, flops %d, LVT %d, RVT %d, SLVT %d (%.1f%%)" \
+    $cells $flops $L $R $SL [expr {100.0 * $SL / $cells}]]
+}
+
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build/reports/5_place.png
+
+write_db $build/5_place.odb.tmp
+file rename -force $build/5_place.odb.tmp $build/5_place.odb

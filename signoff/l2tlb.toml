@@ -1,0 +1,38 @@
+include = "signoff/l2tlb.limits.toml"
+design = "design.json"
+
+[vars]
+bank = "build/l2tlb_bank"
+
+[files]
+synth = "build/l2tlb/1_synth.v"
+odb = "build/l2tlb/6_final.odb"
+gds = "build/l2tlb/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l2tlb.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l2tlb.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "l2tlb_bank"
+lef = "$bank/l2tlb_bank.lef"
+gds = "$bank/6_final.gds"
+lib = { slow = "$bank/l2tlb_bank_SS.lib", typical = "$bank/l2tlb_bank_TT.lib", fast = "$bank/l2tlb_bank_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"

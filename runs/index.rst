@@ -1,0 +1,52 @@
+Runs
+====
+
+Every run that decided something, at both levels, in the order made.
+Timing is at SS in ``func`` with OCV and uncertainty, before the clock
+tree with ideal clocks. Figures that rest on the SRAMs' typical-only views
+(derated 10%) are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - r01-first-synthesis
+     - both
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - bank 2,207 um2 of cells; top logic 59,306 cells
+   * - r02-first-placement
+     - l2tlb_bank
+     - placement
+     - -10.7
+     - -225.9
+     - not run
+     - not run
+     - not run
+     - 14,081 um2 (52.0%)
+   * - r02-first-placement
+     - l2tlb
+     - placement
+     - -32.2
+     - -1,138.9
+     - not run
+     - not run
+     - not run
+     - 408.24 x 406.08 um die
+
+Records:
+
+- `r01-first-synthesis.rst`
+- `r02-first-placement.rst`

@@ -251,7 +251,7 @@ Bits 127:126 give the packet type: 0 fill, 1 invalidation, 2 configuration,
      - Ignored
    * - 16
      - ``inject``
-     - The next 4 KiB or 2 MiB fill is written with its parity bit 0 inverted
+     - The next 4 KiB or 2 MiB fill that is installed is written with its parity bit 0 inverted
    * - 15
      - ``enable_1g``
      - The 1 GiB array is used

@@ -40,6 +40,7 @@ package l2tlb_model_pkg;
 
   localparam key_t KEY_EXACT = '1;
   localparam key_t KEY_REGION_2M = {2'b11, 16'hffff, 16'hffff, {27{1'b1}}, 9'd0};
+  localparam key_t KEY_ANY_ASID = {2'b11, 16'hffff, 16'h0000, {36{1'b1}}};
 
   // one change of the page table, or a point after which all older changes are visible
   typedef struct packed {
@@ -306,6 +307,7 @@ package l2tlb_model_pkg;
     int latency_of [int];
     int accepted_of [int];
     bit asked [key_t];
+    int region_filled [key_t];
     string message;
 
     function new(page_table mapping);
@@ -324,6 +326,7 @@ package l2tlb_model_pkg;
     // the block clears every request at reset
     function void clear();
       asked.delete();
+      region_filled.delete();
       foreach (busy[p, t])
         busy[p][t] = 0;
       foreach (outstanding[p])
@@ -383,6 +386,37 @@ package l2tlb_model_pkg;
         if (busy[p][t] && pending[p][t].key == k && (first < 0 || int'(pending[p][t].accepted) < first))
           first = int'(pending[p][t].accepted);
       return first;
+    endfunction
+
+    // a fill of the region ends the wait of every request that it leaves
+    // waiting, since such a request is walked on its own from then on
+    function void filled(key_t k, int edge_number);
+      region_filled[k & KEY_REGION_2M & KEY_ANY_ASID] = edge_number;
+    endfunction
+
+    // the request not yet shown that has waited longest, where a wait starts
+    // no earlier than calm or the last fill of its region
+    function int longest_wait(int port, int now, int calm, output logic [7:0] tag);
+      int age;
+      int start;
+      key_t region;
+      age = 0;
+      tag = 0;
+      for (int t = 0; t < 256; t++) begin
+        if (!busy[port][t] || pending[port][t].seen != '1)
+          continue;
+        start = int'(pending[port][t].accepted);
+        if (calm > start)
+          start = calm;
+        region = pending[port][t].key & KEY_REGION_2M & KEY_ANY_ASID;
+        if (region_filled.exists(region) && region_filled[region] > start)
+          start = region_filled[region];
+        if (now - start > age) begin
+          age = now - start;
+          tag = 8'(t);
+        end
+      end
+      return age;
     endfunction
 
     function int oldest(int port, int now, output logic [7:0] tag);
@@ -459,6 +493,7 @@ package l2tlb_model_pkg;
     int log_entry[$];
 
     int serial;
+    int longest;
     int invalidations_taken;
     int dones;
     int last_done_edge;
@@ -488,6 +523,7 @@ package l2tlb_model_pkg;
       ack_delay = 3;
       hold_everything = 0;
       serial = 0;
+      longest = 0;
       invalidations_taken = 0;
       dones = 0;
       last_done_edge = -1;
@@ -721,11 +757,18 @@ package l2tlb_model_pkg;
     endfunction
 
     // Requests that waited on a walk whose 4 KiB fill did not cover them are
-    // each walked on their own, side by side.
+    // each walked on their own, side by side. A global fill from another ASID
+    // can answer that walk's requests, and so release the waiters too.
     function bit walked_alone(key_t k, int waiting_since);
       key_t region;
+      key_t shared;
       region = k & KEY_REGION_2M;
-      return waiting_since >= 0 && small_fill.exists(region) && small_fill[region] >= waiting_since;
+      shared = region & KEY_ANY_ASID;
+      if (waiting_since < 0)
+        return 0;
+      if (small_fill.exists(region) && small_fill[region] >= waiting_since)
+        return 1;
+      return small_fill.exists(shared) && small_fill[shared] >= waiting_since;
     endfunction
 
     // a walk sent again because an invalidation may have matched it
@@ -805,6 +848,8 @@ package l2tlb_model_pkg;
         latency = random.range(latency_min, latency_max);
         if (random.chance(slow_percent))
           latency = slow_latency + random.below(slow_latency);
+        if (latency > longest)
+          longest = latency;
         serial++;
         w.serial = 32'(serial);
         w.entry = m[75:72];
@@ -838,7 +883,7 @@ package l2tlb_model_pkg;
       case (d[127:126])
         PKT_FILL: begin
           if (state == WALKER_RUNNING && (d[121:120] == 2'd0 || d[121:120] == 2'd3))
-            small_fill[d[69:0] & KEY_REGION_2M] = edge_number;
+            small_fill[d[69:0] & KEY_REGION_2M & (d[118] ? KEY_ANY_ASID : KEY_EXACT)] = edge_number;
           if (state == WALKER_RUNNING && p.walk != 0)
             foreach (walks[i])
               if (walks[i].serial == p.walk && !walks[i].stale)

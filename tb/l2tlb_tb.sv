@@ -122,6 +122,19 @@ module l2tlb_tb;
   int done_limit = 4000;
   bit done_reported = 1'b0;
 
+  // A miss is answered within the walker latency plus 100 cycles of the
+  // latest point where its wait can start: acceptance, a fill of its 2 MiB
+  // region, or the end of an invalidation, configuration, reset, hold, stall
+  // or full miss queue. The margin covers the bench's own channel and
+  // response FIFO delays.
+  localparam int MISS_ENTRIES = 16;
+  localparam int HIT_TIME = 24;
+  int miss_margin = 50;
+  int calm_since = 0;
+  int port_calm_since [4];
+  bit miss_reported [4];
+  int longest_miss_wait = 0;
+
   key_t pool [$];
   int fresh_percent = 30;
   bit used_pages [logic [55:0]];
@@ -144,6 +157,8 @@ module l2tlb_tb;
       response_count[p] = 0;
       age_limit[p] = 4000;
       age_reported[p] = 1'b0;
+      port_calm_since[p] = 0;
+      miss_reported[p] = 1'b0;
     end
     foreach (ready_percent[i]) begin
       ready_percent[i] = 100;
@@ -217,6 +232,24 @@ module l2tlb_tb;
     return random.chance(ready_percent[line]);
   endfunction
 
+  function automatic bit line_stalled(int line);
+    return hold_line[line] || stall_left[line] > 0;
+  endfunction
+
+  // an upper bound on the miss-queue entries in use: keys of requests that
+  // are older than a hit and not shown, and walks out that none of them waits on
+  function automatic int entries_in_use(int now);
+    bit keys [key_t];
+    bit idle_walks [key_t];
+    foreach (board.busy[p, t])
+      if (board.busy[p][t] && board.pending[p][t].seen == '1 && now - int'(board.pending[p][t].accepted) > HIT_TIME)
+        keys[board.pending[p][t].key] = 1;
+    foreach (walker.walks[i])
+      if (!walker.walks[i].closed && !walker.walks[i].stale && !keys.exists(walker.walks[i].key))
+        idle_walks[walker.walks[i].key] = 1;
+    return keys.num() + idle_walks.num();
+  endfunction
+
   // random traffic over a pool of pages in a few contexts
   function automatic key_t fresh_key();
     key_t k;
@@ -280,6 +313,8 @@ module l2tlb_tb;
     bit asked;
     logic [7:0] tag;
     int age;
+    int wait_start;
+    int bound;
     ask_t a;
 
     n = edges;
@@ -396,7 +431,21 @@ module l2tlb_tb;
       if (verbose)
         $display("TRACE %0d packet %032x", n + 1, packet_now.data);
       walker.packet_taken(packet_now, n + 1);
+      if (packet_now.data[127:126] == PKT_FILL)
+        board.filled(packet_now.data[69:0], n + 1);
+      if (packet_now.data[127:126] == PKT_CONFIGURE)
+        calm_since = n + 1;
     end
+
+    // waits that the miss bound does not cover
+    if (resetting || walker.state != WALKER_RUNNING || walker.open_invalidations.size() > 0 ||
+        walker.hold_everything || walker.hold_key.size() > 0 || walker.held_count('0, '0) > 0 ||
+        line_stalled(LINE_WALKER) || line_stalled(LINE_PACKET) ||
+        (walker_pkt_valid && packet_now.data[127:126] != PKT_FILL) || (n % 4 == 0 && entries_in_use(n) >= MISS_ENTRIES))
+      calm_since = n;
+    for (int p = 0; p < 4; p++)
+      if (line_stalled(p))
+        port_calm_since[p] = n;
 
     while (walker.errors.size() > 0)
       fail(walker.errors.pop_front());
@@ -409,6 +458,20 @@ module l2tlb_tb;
           fail($sformatf("port %0d tag %02x %s outstanding for %0d cycles", p, tag,
                          key_text(board.pending[p][tag].key), age));
           age_reported[p] = 1;
+        end
+        wait_start = calm_since > port_calm_since[p] ? calm_since : port_calm_since[p];
+        bound = walker.longest + 100 + miss_margin;
+        age = board.longest_wait(p, n, wait_start, tag);
+        if (age > longest_miss_wait) begin
+          longest_miss_wait = age;
+          if (verbose)
+            $display("TRACE %0d longest bounded wait %0d: port %0d tag %02x %s accepted at edge %0d", n, age, p, tag,
+                     key_text(board.pending[p][tag].key), board.pending[p][tag].accepted);
+        end
+        if (age > bound && !miss_reported[p]) begin
+          fail($sformatf("port %0d tag %02x %s not answered %0d cycles into a wait bounded at %0d", p, tag,
+                         key_text(board.pending[p][tag].key), age, bound));
+          miss_reported[p] = 1;
         end
       end
       if (walker.open_invalidations.size() > 0 && !done_reported &&
@@ -552,6 +615,17 @@ module l2tlb_tb;
                      response_text(expected(id, k, access))));
   endfunction
 
+  function automatic void expect_translation(int id, key_t k, int access, xlate_t x, string what);
+    logic [63:0] wanted;
+    if (!board.result_of.exists(id)) begin
+      fail($sformatf("%s: no response", what));
+      return;
+    end
+    wanted = response_of(board.result_of[id][59:52], k, 2'(access), x);
+    if (board.result_of[id] != wanted)
+      fail($sformatf("%s: response %s, expected %s", what, response_text(board.result_of[id]), response_text(wanted)));
+  endfunction
+
   function automatic void expect_fault(int id, int fault, string what);
     if (!board.result_of.exists(id))
       fail($sformatf("%s: no response", what));
@@ -689,6 +763,8 @@ module l2tlb_tb;
       $display("FIGURE hit_latency_cycles %0d", max_hit_latency);
     $display("INFO %0d responses checked, %0d walks, %0d invalidations done, %0d cycles", board.answered,
              walker.serial, walker.dones, edges);
+    $display("INFO longest bounded miss wait %0d cycles, walker latency up to %0d", longest_miss_wait,
+             walker.longest);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1036,21 +1112,25 @@ module l2tlb_tb;
     while (mapping.current(k).fault);
   endfunction
 
-  // no page is held twice: a second fill of a page overwrites the first
-  task automatic case_overwrite();
+  // Two ASIDs miss one global page and both walk. The first fill answers
+  // both, so the second walk's fill is dropped: its translation, changed in
+  // between, must not show.
+  task automatic case_dropped_fill();
     key_t k;
+    xlate_t first;
     int from;
-    int id [2];
+    int id [3];
     for (int variant = 0; variant < 4; variant++) begin
       k = page(0, 16, 1, variant % 2, 1, 0);
-      walker.hold(k, KEY_REGION_2M & ~{2'b0, 16'b0, 16'hffff, 36'b0});
+      walker.hold(k, KEY_REGION_2M & KEY_ANY_ASID);
       from = walker.mark();
       id[0] = ask(0, k);
       id[1] = ask(1, with_asid(k, 2));
       wait_walk(from, k, KEY_EXACT);
       wait_walk(from, with_asid(k, 2), KEY_EXACT);
       tick(4);
-      expect_walks(from, k, KEY_REGION_2M & ~{2'b0, 16'b0, 16'hffff, 36'b0}, 2, "one global page from two ASIDs");
+      expect_walks(from, k, KEY_REGION_2M & KEY_ANY_ASID, 2, "one global page from two ASIDs");
+      first = mapping.current(k);
       if (variant < 2) begin
         void'(walker.release_now(k, KEY_EXACT));
         wait_result(id[1]);
@@ -1059,7 +1139,7 @@ module l2tlb_tb;
         tick(10);
         void'(walker.release_now(with_asid(k, 2), KEY_EXACT));
       end else begin
-        // both fills back to back into one set
+        // both fills back to back
         remap_quietly(k);
         walker.refresh(with_asid(k, 2), KEY_EXACT);
         void'(walker.release_now(k, KEY_EXACT));
@@ -1067,14 +1147,100 @@ module l2tlb_tb;
       end
       walker.clear_holds();
       settle();
+      expect_translation(id[0], k, 0, first, "first ASID of a global page walked twice");
+      expect_translation(id[1], with_asid(k, 2), 0, first, "second ASID answered by the first fill");
       from = walker.mark();
-      id[0] = ask(2, with_asid(k, 3));
-      wait_result(id[0]);
-      expect_walks(from, with_asid(k, 3), KEY_EXACT, 0, "lookup after the second fill");
-      expect_result(id[0], with_asid(k, 3), 0, "lookup after the second fill of a page");
+      id[2] = ask(2, with_asid(k, 3));
+      wait_result(id[2]);
+      expect_walks(from, with_asid(k, 3), KEY_EXACT, 0, "lookup after a dropped fill");
+      expect_translation(id[2], with_asid(k, 3), 0, first, "lookup after a dropped fill");
       void'(walker.invalidate(BY_ADDRESS, k, 0));
       settle();
     end
+  endtask
+
+  // fills installed on a page that was held before
+  task automatic case_second_fill();
+    key_t k;
+    int from;
+    int dones;
+    int id [4];
+
+    // filled again after an invalidation removed it
+    for (int size = 0; size < 2; size++) begin
+      k = page(0, 16, 5, size, 1, 0);
+      lookup(0, k);
+      settle();
+      remap_quietly(k);
+      dones = walker.dones;
+      void'(walker.invalidate(BY_ADDRESS, k, 0));
+      wait_done(dones + 1);
+      from = walker.mark();
+      lookup(1, with_asid(k, 2));
+      settle();
+      id[0] = ask(2, with_asid(k, 3));
+      id[1] = ask(3, k);
+      wait_result(id[0]);
+      wait_result(id[1]);
+      expect_walks(from, k, KEY_REGION_2M & KEY_ANY_ASID, 1, "page filled again after an invalidation");
+      expect_result(id[0], with_asid(k, 3), 0, "lookup of a page filled again after an invalidation");
+      expect_result(id[1], k, 0, "lookup of a page filled again after an invalidation");
+    end
+
+    // The walk is matched by an invalidation while its request waits: the
+    // stale fill is dropped and the walk sent again is installed.
+    for (int size = 0; size < 2; size++) begin
+      k = page(0, 16, 6, size, 1, 0);
+      walker.hold(k, KEY_EXACT);
+      from = walker.mark();
+      id[0] = ask(0, k);
+      wait_walk(from, k, KEY_EXACT);
+      remap_quietly(k);
+      dones = walker.dones;
+      void'(walker.invalidate(BY_ADDRESS, with_asid(k, 9), 0, 1));
+      wait_done(dones + 1);
+      walker.clear_holds();
+      void'(walker.release_walks(k, KEY_EXACT, edges));
+      wait_result(id[0]);
+      settle();
+      expect_walks(from, k, KEY_EXACT, 2, "walk sent again after an invalidation");
+      expect_result(id[0], k, 0, "request of a walk sent again after an invalidation");
+      from = walker.mark();
+      id[1] = ask(1, with_asid(k, 3));
+      wait_result(id[1]);
+      expect_walks(from, with_asid(k, 3), KEY_EXACT, 0, "lookup after a stale fill was dropped");
+      expect_result(id[1], with_asid(k, 3), 0, "lookup after a stale fill was dropped");
+    end
+
+    // one private page in two ASIDs gives two pages of one set, filled back to back
+    for (int size = 0; size < 2; size++) begin
+      k = page(0, 16, 7, size, 0, 0);
+      if (mapping.current(with_asid(k, 8)).fault)
+        continue;
+      walker.hold(k, KEY_REGION_2M & KEY_ANY_ASID);
+      from = walker.mark();
+      id[0] = ask(0, k);
+      id[1] = ask(1, with_asid(k, 8));
+      wait_walk(from, k, KEY_EXACT);
+      wait_walk(from, with_asid(k, 8), KEY_EXACT);
+      tick(4);
+      void'(walker.release_now(k, KEY_EXACT));
+      void'(walker.release_now(with_asid(k, 8), KEY_EXACT));
+      walker.clear_holds();
+      settle();
+      expect_result(id[0], k, 0, "first of two fills to one set");
+      expect_result(id[1], with_asid(k, 8), 0, "second of two fills to one set");
+      from = walker.mark();
+      id[2] = ask(2, size == 1 ? with_vpn(k, k.vpn ^ 36'h11) : k);
+      id[3] = ask(3, with_asid(size == 1 ? with_vpn(k, k.vpn ^ 36'h22) : k, 8));
+      wait_result(id[2]);
+      wait_result(id[3]);
+      expect_walks(from, k, KEY_REGION_2M & KEY_ANY_ASID, 0, "two pages of one set filled back to back");
+      expect_result(id[2], size == 1 ? with_vpn(k, k.vpn ^ 36'h11) : k, 0, "first of two pages of one set");
+      expect_result(id[3], with_asid(size == 1 ? with_vpn(k, k.vpn ^ 36'h22) : k, 8), 0,
+                    "second of two pages of one set");
+    end
+    settle();
   endtask
 
   // a fill then an invalidation of its page, back to back
@@ -1110,7 +1276,8 @@ module l2tlb_tb;
     case_faults();
     case_permissions();
     case_bad_fills();
-    case_overwrite();
+    case_dropped_fill();
+    case_second_fill();
     case_channel_order();
     finish_run();
   endtask
@@ -1290,7 +1457,7 @@ module l2tlb_tb;
     int id [2];
     int other_id [8];
     int dones;
-    mask = KEY_EXACT & ~{2'b0, 16'b0, 16'hffff, 36'b0};
+    mask = KEY_ANY_ASID;
     k = page(0, 47, 1, 0, 1);
     walker.hold(k, mask);
     from = walker.mark();
@@ -1709,9 +1876,30 @@ module l2tlb_tb;
     expect_walks(from, k, KEY_EXACT, 1, "fill ahead of a parity injection");
     expect_walks(from, k2, KEY_EXACT, 2, "fill behind a parity injection");
 
-    // a second fill of a page overwrites the first, so its bad parity shows
-    k = page(0, 74, 1, 0, 1);
-    walker.hold(k, KEY_EXACT & ~{2'b0, 16'b0, 16'hffff, 36'b0});
+    // a page filled again after an invalidation, this time with bad parity
+    for (int size = 0; size < 2; size++) begin
+      k = page(0, 74, 1, size, 1);
+      lookup(0, k);
+      settle();
+      dones = walker.dones;
+      void'(walker.invalidate(BY_ADDRESS, k, 0));
+      wait_done(dones + 1);
+      walker.configure(8'h00, 6'h00, 1, 1, 1);
+      from = walker.mark();
+      lookup(1, with_asid(k, 2));
+      settle();
+      lookup(2, with_asid(k, 3));
+      settle();
+      lookup(3, k);
+      settle();
+      expect_walks(from, with_asid(k, 3), KEY_EXACT, 1, "page whose second fill was stored with bad parity");
+      expect_walks(from, k, KEY_ANY_ASID, 2, "page filled again with bad parity");
+    end
+
+    // a dropped fill leaves the injection armed for the next fill written
+    k = page(0, 75, 1, 0, 1);
+    k2 = page(0, 75, 2, 0);
+    walker.hold(k, KEY_ANY_ASID);
     from = walker.mark();
     void'(ask(0, k));
     void'(ask(1, with_asid(k, 2)));
@@ -1726,7 +1914,12 @@ module l2tlb_tb;
     from = walker.mark();
     lookup(2, with_asid(k, 3));
     settle();
-    expect_walks(from, with_asid(k, 3), KEY_EXACT, 1, "page whose second fill was stored with bad parity");
+    expect_walks(from, with_asid(k, 3), KEY_EXACT, 0, "page whose second walk's fill was dropped");
+    lookup(0, k2);
+    settle();
+    lookup(1, k2);
+    settle();
+    expect_walks(from, k2, KEY_EXACT, 2, "first fill written after a dropped fill with injection armed");
   endtask
 
   task automatic run_config();

@@ -230,8 +230,11 @@ at most one response a cycle.
 
 ``lane_room[b]`` is high while the occupancy of lane b's miss FIFO
 (``miss_count[b]``) plus the lookups in flight in lane b is below 8, the
-FIFO's depth. The miss queue offers a replay in lane b only while
-``lane_room[b]`` is high.
+FIFO's depth. A replay that finds no room in its lane waits in a parked
+register of the walker interface, which holds the lane with empty
+operations (code 0 with ``int_valid`` high) so that port heads cannot take
+the room when it opens. In the first cycle with room the replay is issued.
+A completion in the same lane goes first.
 
 Internal operations
 -------------------
@@ -275,10 +278,14 @@ lane's miss FIFO with ``miss_valid[b]``, ``miss_req`` (the 80-bit
 request), ``miss_port`` and ``miss_seen``. The datapath pulses
 ``fill_written`` in the cycle that ends at the edge where any array takes a
 fill (a 4 KiB or 2 MiB fill at I+4, or a 1 GiB write). At that edge every
-lookup in a lane, from the issue register to the merge, and every miss
-FIFO entry is marked as having seen a fill. A marked miss that matches no
-waiting entry is replayed as a lookup instead of being walked, so a lookup
-that was in flight when a fill was written sends no second walk.
+lookup in a lane, from the issue register to the merge, is marked as having
+seen a fill. Misses already in a miss FIFO, and in the miss queue's head
+and candidate registers, are marked only by a fill that covers them, by the
+same test as the fill's answer. A marked miss that matches no waiting entry
+is replayed as a lookup instead of being walked, so a lookup that was in
+flight when a fill was written sends no second walk. At most 8 entries wait
+to replay; beyond that a marked miss is walked, which keeps the miss queue
+from filling with replays that cannot enter their lanes.
 
 The 1 GiB array is written by the walker interface: ``g1_fill`` with the
 fill's key, global, ppn, perm and attr; ``g1_inval`` with ``g1_kind`` and

@@ -49,6 +49,8 @@ module l2tlb_missq (
 
   integer slot;
 
+  wire [1:0] size = (fill_size == 2'd3) ? 2'd0 : fill_size;
+
   // miss fifos, one per lane
   wire [3:0] head_valid;
   wire [327:0] head_data;
@@ -66,6 +68,9 @@ module l2tlb_missq (
         .push_data    ({miss_port[lane*2 +: 2], miss_req[lane*80 +: 80]}),
         .push_seen    (miss_seen[lane]),
         .fill_written (fill_written),
+        .fill_key     (fill_key),
+        .fill_size    (size),
+        .fill_global  (fill_global),
         .pop          (head_pop[lane]),
         .head_valid   (head_valid[lane]),
         .head_data    (head_data[lane*82 +: 82]),
@@ -158,12 +163,35 @@ module l2tlb_missq (
     end
   end
 
+  // the head and the candidate are marked by a fill that covers them
+  wire head_covered;
+  wire candidate_covered;
+
+  l2tlb_missq_cover u_head_cover (
+    .key         (head_q[69:0]),
+    .fill_key    (fill_key),
+    .fill_size   (size),
+    .fill_global (fill_global),
+    .covered     (head_covered)
+  );
+
+  l2tlb_missq_cover u_candidate_cover (
+    .key         (candidate_req[69:0]),
+    .fill_key    (fill_key),
+    .fill_size   (size),
+    .fill_global (fill_global),
+    .covered     (candidate_covered)
+  );
+
+  wire head_mark = fill_written & head_covered;
+  wire candidate_mark = fill_written & candidate_covered;
+
   always @(posedge clk) begin
     if (head_load) begin
       head_q <= head_data[head_lane*82 +: 82];
-      head_seen_q <= head_seen[head_lane] | fill_written;
+      head_seen_q <= head_seen[head_lane];
     end else begin
-      head_seen_q <= head_seen_q | fill_written;
+      head_seen_q <= head_seen_q | head_mark;
     end
   end
 
@@ -200,11 +228,11 @@ module l2tlb_missq (
     if (candidate_load) begin
       candidate_req <= head_q[79:0];
       candidate_port <= head_q[81:80];
-      candidate_seen <= head_seen_q | fill_written;
+      candidate_seen <= head_seen_q | head_mark;
       upper_equal <= head_upper_equal;
       lower_equal <= head_lower_equal;
     end else begin
-      candidate_seen <= candidate_seen | fill_written;
+      candidate_seen <= candidate_seen | candidate_mark;
     end
   end
 
@@ -360,7 +388,6 @@ module l2tlb_missq (
   end
 
   // fill check, applied one cycle later
-  wire [1:0] size = (fill_size == 2'd3) ? 2'd0 : fill_size;
   wire [15:0] key_equal = context_equal & asid_equal & high_equal & middle_equal & low_equal;
   wire [15:0] covered = state_wait & context_equal & high_equal
                       & ({16{fill_global}} | asid_equal)

@@ -7,6 +7,9 @@ module l2tlb_missq_fifo (
   input [81:0] push_data,
   input push_seen,
   input fill_written,
+  input [69:0] fill_key,
+  input [1:0] fill_size,
+  input fill_global,
   input pop,
 
   output head_valid,
@@ -20,6 +23,7 @@ module l2tlb_missq_fifo (
   reg [3:0] count_q;
   reg [7:0] seen_q;
   wire [655:0] store;
+  wire [7:0] slot_covered;
 
   // entries
   genvar slot;
@@ -40,10 +44,20 @@ module l2tlb_missq_fifo (
         data_q <= push_data;
 
       assign store[slot*82 +: 82] = data_q;
+
+      l2tlb_missq_cover u_cover (
+        .key         (data_q[69:0]),
+        .fill_key    (fill_key),
+        .fill_size   (fill_size),
+        .fill_global (fill_global),
+        .covered     (slot_covered[slot])
+      );
     end
   endgenerate
 
-  // seen marks, a push in the cycle of a fill write is marked too
+  // seen marks, set only where the fill being written covers the entry
+  wire [7:0] slot_mark = {8{fill_written}} & slot_covered;
+
   integer index;
 
   always @(posedge clk) begin
@@ -51,8 +65,8 @@ module l2tlb_missq_fifo (
       if (reset)
         seen_q[index] <= 1'b0;
       else if (push && write_pointer == index[2:0])
-        seen_q[index] <= push_seen | fill_written;
-      else if (fill_written)
+        seen_q[index] <= push_seen;
+      else if (slot_mark[index])
         seen_q[index] <= 1'b1;
     end
   end
@@ -75,9 +89,10 @@ module l2tlb_missq_fifo (
     end
   end
 
+  // the head's mark includes a fill written in this cycle
   assign head_valid = (count_q != 4'd0);
   assign head_data = store[read_pointer*82 +: 82];
-  assign head_seen = seen_q[read_pointer];
+  assign head_seen = seen_q[read_pointer] | slot_mark[read_pointer];
   assign count = count_q;
 
 endmodule

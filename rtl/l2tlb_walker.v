@@ -86,6 +86,7 @@ module l2tlb_walker (
   localparam SWEEP = 4'd7;
   localparam DRAIN = 4'd8;
 
+  localparam OP_NONE = 3'd0;
   localparam OP_LOOKUP = 3'd1;
   localparam OP_FILL = 3'd2;
   localparam OP_INVALIDATE = 3'd3;
@@ -222,21 +223,45 @@ module l2tlb_walker (
   reg hold_q;
   wire [1:0] queue_lane = queue_op_key[10:9];
 
+  // a replay that finds its lane full is parked here. the miss queue picks a
+  // replay a cycle before it offers it, so in a busy lane the port heads would
+  // take every free slot first. while the replay waits, its lane is held with
+  // an empty operation, which becomes the lookup in the first cycle with room
+  reg parked_valid;
+  reg [1:0] parked_port;
+  reg [7:0] parked_tag;
+  reg [1:0] parked_access;
+  reg [69:0] parked_key;
+  wire [1:0] parked_lane = parked_key[10:9];
+
+  // a completion in the parked lane goes first, and an answer to the same port
+  // in another lane delays the lookup by a cycle
+  wire port_clash = parked_valid & queue_op_valid & (queue_op_port == parked_port) & (queue_lane != parked_lane);
+  wire [3:0] parked_select;
+  wire [3:0] parked_hold;
+  wire [3:0] parked_issue;
+
   genvar slot;
   generate
     for (slot = 0; slot < 4; slot = slot + 1) begin : g_lane
-      assign queue_offer[slot] = queue_op_valid & ~hold_q & ~lane_valid[slot]
+      assign parked_select[slot] = parked_valid & (parked_lane == slot)
+                                 & ~(queue_op_valid & ~queue_op_replay & (queue_lane == slot));
+      assign parked_hold[slot] = parked_select[slot] & ~hold_q & ~lane_valid[slot];
+      assign parked_issue[slot] = parked_hold[slot] & lane_room[slot] & ~port_clash;
+      assign queue_offer[slot] = queue_op_valid & ~hold_q & ~lane_valid[slot] & ~parked_hold[slot]
                                & (queue_lane == slot)
                                & (~queue_op_replay | lane_room[slot]);
-      assign int_valid[slot] = lane_valid[slot] | queue_offer[slot];
+      assign int_valid[slot] = lane_valid[slot] | queue_offer[slot] | parked_hold[slot];
       assign int_op[slot*3 +: 3] = lane_valid[slot] ? lane_op[slot*3 +: 3]
+                                 : parked_hold[slot] ? (parked_issue[slot] ? OP_LOOKUP : OP_NONE)
                                  : (queue_op_replay ? OP_LOOKUP : OP_COMPLETE);
       assign int_size[slot*2 +: 2] = lane_valid[slot] ? lane_size[slot*2 +: 2] : packet_size;
       assign int_index[slot*8 +: 8] = lane_index;
-      assign int_key[slot*70 +: 70] = lane_valid[slot] ? packet_key : queue_op_key;
-      assign int_port[slot*2 +: 2] = queue_op_port;
-      assign int_tag[slot*8 +: 8] = queue_op_tag;
-      assign int_access[slot*2 +: 2] = queue_op_access;
+      assign int_key[slot*70 +: 70] = lane_valid[slot] ? packet_key
+                                    : (parked_select[slot] ? parked_key : queue_op_key);
+      assign int_port[slot*2 +: 2] = parked_select[slot] ? parked_port : queue_op_port;
+      assign int_tag[slot*8 +: 8] = parked_select[slot] ? parked_tag : queue_op_tag;
+      assign int_access[slot*2 +: 2] = parked_select[slot] ? parked_access : queue_op_access;
       assign int_fault[slot] = packet_fault;
       assign int_global[slot] = packet_global;
       assign int_ppn[slot*40 +: 40] = packet_ppn;
@@ -246,7 +271,28 @@ module l2tlb_walker (
     end
   endgenerate
 
-  assign queue_op_taken = |(queue_offer & int_ready);
+  // park
+  wire park = queue_op_valid & queue_op_replay & ~parked_valid & ~|queue_offer;
+
+  assign queue_op_taken = |(queue_offer & int_ready) | park;
+
+  always @(posedge clk) begin
+    if (reset)
+      parked_valid <= 1'b0;
+    else if (park)
+      parked_valid <= 1'b1;
+    else if (|(parked_issue & int_ready))
+      parked_valid <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (park) begin
+      parked_port <= queue_op_port;
+      parked_tag <= queue_op_tag;
+      parked_access <= queue_op_access;
+      parked_key <= queue_op_key;
+    end
+  end
 
   // hold_ports and lanes_idle can each pass a register on the way, so
   // lanes_idle is trusted only four cycles after the last lane transfer

@@ -138,6 +138,28 @@ with tag 19 bits, vmid, asid, space, global, ``ppn[39:9]``, perm, attr and
 three parity bits, in that order from bit 0. A 2 MiB fill writes the whole
 word, with the other way taken from its own probe.
 
+Replacement
+-----------
+
+A fill of any size first looks for a valid entry of the same page in its
+set: tag, ``space`` and ``vmid`` equal, and ``asid`` equal or either entry
+global. Every such entry is cleared and the lowest-numbered one is written.
+Otherwise the lowest-numbered invalid way is written, else the victim.
+
+In a 4 KiB set the victim follows seven pseudo-LRU bits, nodes in heap
+order (node n has children 2n+1 and 2n+2). Node 0 chooses between ways 0
+to 3 and 4 to 7, nodes 1 and 2 between pairs, nodes 3 to 6 between single
+ways. A set bit points at the upper half. A hit or a fill of way w sets
+every node on w's path to point away from w. With fewer than 8 ways, a
+node whose upper half holds no way points at its lower half.
+
+A 2 MiB set has one LRU bit that points at its victim way. A hit or a fill
+of way w points it at the other way. The 1 GiB array takes a round-robin
+victim pointer that starts at entry 0 and moves on by one each time the
+victim is used.
+
+Reset and flushes clear every LRU bit and the pointer.
+
 Bank partition ``l2tlb_bank``
 -----------------------------
 

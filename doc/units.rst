@@ -158,7 +158,9 @@ of way w points it at the other way. The 1 GiB array takes a round-robin
 victim pointer that starts at entry 0 and moves on by one each time the
 victim is used.
 
-Reset and flushes clear every LRU bit and the pointer.
+Reset clears every LRU bit and the pointer. A flush of the 4 KiB arrays
+clears their LRU bits too; a flush of the 2 MiB or 1 GiB array keeps its
+LRU bits or pointer.
 
 Bank partition ``l2tlb_bank``
 -----------------------------

@@ -28,7 +28,7 @@ First review
      - A request holds its credit until its response is taken by the core;
        a port whose completion or replay is issued in any lane has its
        head issued in no lane in that cycle.
-     - TBD
+     - bench run ``test=directed_c`` (eight release offsets, one free FIFO entry, 20 misses on one port); the one-response-per-port check in every run
    * - DR-2
      - One core's back-pressure stopped the whole block through a
        completion waiting for a credit.
@@ -36,7 +36,7 @@ First review
      - Completions use the credit that their request holds and never wait
        on a core. Invalidation done waits only for responses formed before
        the invalidation (second review, case 1).
-     - TBD
+     - bench run ``test=backlog`` (30 misses on port 0, core 0 held for 10,000 cycles, cores 1 to 3 progress in every 500-cycle window, done within 1,000 cycles of core 0 draining)
    * - DR-3
      - The miss queue matched only exact 4 KiB keys, so sixteen pages of
        one unmapped 2 MiB page sent sixteen walks.
@@ -45,28 +45,28 @@ First review
        answers every waiting entry that it covers; fills to one set are
        serialized by two bubble cycles; a lookup in flight when a fill is
        written is replayed instead of walked.
-     - TBD
+     - bench runs ``test=directed_a`` (siblings, lookup in flight at a fill) and ``test=directed_c`` (32-page sibling stream with a 200-cycle walker: one walk); the bench's second-walk check in every run
    * - DR-4
      - An invalidation by address missed outstanding walks of large pages,
        and matched walks still answered with stale data.
      - high
      - Walks are compared on context and ``vpn[35:18]``; a matched walk's
        fill is dropped and the walk sent again.
-     - TBD; Murphi model of the walker channel
+     - bench run ``test=directed_b`` (held walk of P*512+1, invalidation of P*512+0, old 2 MiB PPN returned and never answered after done); Murphi model of the walker channel
    * - DR-5
      - After a reset of the block alone, a stale fill landed on a reused
        entry.
      - medium
      - Fills echo the whole key and are dropped on a mismatch; after reset
        no fill is accepted before the walker's reset acknowledge.
-     - TBD
+     - bench runs ``test=reset`` seeds 1 and 2 (four held walks, 8-cycle reset, stale fills returned before the acknowledge)
    * - DR-6
      - A faulting fill gave its fault to merged requests of other access
        types.
      - medium
      - The walker reports translation faults only; permissions are checked
        for each request.
-     - TBD
+     - bench run ``test=directed_a`` (store and load merged on one walk of a read-only page)
    * - DR-7
      - The top's flops broke the scan chain limit and the top's cell
        estimate.
@@ -121,26 +121,26 @@ Second review
      - Invalidation done waits until every response formed before the
        invalidation took effect has been taken by its core. The walker
        channel goes on taking fills meanwhile.
-     - TBD
+     - bench run ``test=directed_b`` (a hit held in port 0's FIFO when its page is invalidated)
    * - SR-2
      - Credits returned at the FIFO write let a thirteenth lookup reach a
        full FIFO.
      - high
      - A credit returns when the core takes the response.
-     - TBD
+     - bench run ``test=directed_c`` (12 hits into a full FIFO under ``rsp_ready`` low)
    * - SR-3
      - An entry answered by another walk's fill was reused and then took
        its own stale fill.
      - high
      - Such an entry is kept out of use and out of every match until its
        own fill returns and is dropped.
-     - TBD
+     - bench run ``test=directed_b`` (stale second walk of a global page) and ``test=directed_a`` (dropped fill of an answered entry)
    * - SR-4
      - An address invalidation missed a walk of another ASID that returned
        a global page.
      - high
      - Address invalidations compare outstanding walks without the ASID.
-     - TBD
+     - bench run ``test=directed_b`` (global page invalidated by address under ASID 1 while ASID 2's walk is out)
    * - SR-5
      - After a reset alone, an old fill of another space, or of a key that
        was asked again, answered a new request; an invalidation accepted
@@ -150,7 +150,7 @@ Second review
        notice and drops every packet until the walker's acknowledge, which
        the walker sends after retiring old walks and closing old
        invalidations.
-     - TBD
+     - bench runs ``test=reset`` seeds 1 and 2 (same key in another space, stale fills and a configuration before the acknowledge)
    * - SR-6
      - Holding ready and valid low while ``rst_n`` is low needs gating by
        the raw reset, which can change outputs between clock edges.
@@ -158,4 +158,4 @@ Second review
      - Ready and valid are driven from flops reset by the synchronized
        reset. They fall within 4 cycles of ``rst_n`` falling; the minimum
        reset length is 8 cycles.
-     - TBD
+     - every bench run checks that ready and valid change only at clock edges, fall from the fourth edge after ``rst_n`` falls and stay low until the fourth edge after it rises

@@ -338,7 +338,8 @@ resource.
    * - A fill and a lookup in flight for a page that the fill covers
      - The lookup is answered with the fill's translation and sends no
        walk. It is either answered by the fill or looked up again after the
-       fill is written.
+       fill is written. Where the fill installs nothing (a fault, or a size
+       that is not enabled), the lookup is walked again.
    * - Two fills to one set
      - They are written in channel order, and the second probes the set
        after the first has been written, so no page is held twice.
@@ -365,7 +366,8 @@ resource.
      - Take effect in channel order. ``walker_pkt_ready`` stays low from
        an invalidation or configuration packet until it has taken effect
        in every array, and from a fill until every request that it answers
-       has been sent down a bank lane. A second invalidation or a
+       has been sent down a bank lane and the fill has been written. Until
+       then a miss that the fill covers is answered by it. A second invalidation or a
        configuration waits until invalidation done of the first has been
        sent.
    * - A full miss queue
@@ -398,10 +400,12 @@ it again.
 
 After reset the block accepts lookups at once. Its first walker message is
 a reset notice. Until the walker answers with a reset acknowledge, the
-block sends no walk and takes every other packet without effect. The walker
-must, before the acknowledge, retire the walks and close the invalidations
-that it had from before the reset, so no fill or invalidation done of
-those reaches the block afterwards.
+block sends no walk and takes every other packet without effect. On a reset notice the walker retires every walk that it has, and when it
+sends the acknowledge it closes every invalidation that it sent before it,
+so no fill of those reaches the block afterwards and no done of those is
+awaited. The walker sends its configuration again after the acknowledge,
+since reset restores the defaults. ``rst_n`` must not be asserted again
+before the block has taken the reset acknowledge of the last reset.
 
 Bank partition ports
 --------------------

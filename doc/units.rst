@@ -250,7 +250,8 @@ unless lane b is in the two bubble cycles after a fill. A port head is
 issued only when its port has ``credit_ok``, ``hold_ports`` is low, the
 lane has room (``lane_room[b]``), and no internal lookup or completion for
 the same port is issued in any lane in that cycle, so that a port receives
-at most one response a cycle.
+at most one response a cycle. The miss queue and walker interface issue
+at most one completion or replay for a port in a cycle, over all lanes.
 
 ``lane_room[b]`` is high while the occupancy of lane b's miss FIFO
 (``miss_count[b]``) plus the lookups in flight in lane b is below 8, the

@@ -159,3 +159,54 @@ Second review
        reset. They fall within 4 cycles of ``rst_n`` falling; the minimum
        reset length is 8 cycles.
      - every bench run checks that ready and valid change only at clock edges, fall from the fourth edge after ``rst_n`` falls and stay low until the fourth edge after it rises
+
+Protocol models
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - PM-1
+     - A second reset during the reset handshake made the block take the
+       first acknowledge for the second notice, and a later invalidation
+       could be closed early.
+     - medium
+     - ``rst_n`` is not asserted again before the acknowledge of the last
+       reset is taken (an obligation of the cluster).
+     - ``make model``, run walker_reset; bench case not written yet
+   * - PM-2
+     - An invalidation sent between the notice and the acknowledge was
+       dropped, and a walker waiting for its done hung.
+     - high
+     - The acknowledge closes every invalidation sent before it.
+     - ``make model``, run walker_reset; bench case not written yet
+   * - PM-3
+     - A miss taken by the miss queue between a fill's answer and its
+       array write sent a second walk.
+     - medium
+     - A fill holds the packet channel and the miss queue until it is
+       written; until then a covered miss is answered by it.
+     - ``make model``, run lookup_full; bench second-walk check in every run
+   * - PM-4
+     - A completion in one lane and a replay of the same port in another
+       reached the port at one edge.
+     - high
+     - At most one completion or replay for a port a cycle over all lanes.
+     - ``make model``, run lookup_lane_ports; bench one-response check in every run
+   * - PM-5
+     - Replays needing lane room deadlocked behind a full miss FIFO.
+     - high
+     - A replay waits in a parked register that holds its lane.
+     - ``make model``, run lookup_entries; bench runs ``test=random``
+   * - PM-6
+     - The ordering table promised no second walk after a faulting fill.
+     - low
+     - The table now says the lookup is walked again when nothing is
+       installed.
+     - ``make model``, run lookup_full

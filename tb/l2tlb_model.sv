@@ -137,6 +137,136 @@ package l2tlb_model_pkg;
     return r;
   endfunction
 
+  // index hashes of the 4 KiB and 2 MiB arrays
+  function automatic logic [7:0] set_4k(logic [35:0] vpn, logic [7:0] seed);
+    logic [25:0] x;
+    x = {vpn[35:11], vpn[8]};
+    return vpn[7:0] ^ x[7:0] ^ x[15:8] ^ x[23:16] ^ {6'b0, x[25:24]} ^ seed;
+  endfunction
+
+  function automatic logic [5:0] set_2m(logic [35:0] vpn, logic [5:0] seed);
+    logic [18:0] y;
+    y = vpn[35:17];
+    return vpn[16:11] ^ y[5:0] ^ y[11:6] ^ y[17:12] ^ {5'b0, y[18]} ^ seed;
+  endfunction
+
+  // replacement policies
+  localparam int POLICY_TREE = 0;
+  localparam int POLICY_BIT = 1;
+  localparam int POLICY_ROUND = 2;
+
+  // One set of an array and its replacement state: a 4 KiB set with seven
+  // pseudo-LRU bits, a 2 MiB set with one LRU bit, or the 1 GiB array with
+  // its round-robin pointer.
+  class set_model;
+    int ways;
+    int policy;
+    int shift;
+    key_t keys [8];
+    bit global_page [8];
+    bit valid [8];
+    logic [6:0] lru;
+    int pointer;
+
+    function new(int ways, int policy, int shift);
+      this.ways = ways;
+      this.policy = policy;
+      this.shift = shift;
+      foreach (valid[w]) begin
+        valid[w] = 0;
+        global_page[w] = 0;
+        keys[w] = '0;
+      end
+      lru = '0;
+      pointer = 0;
+    endfunction
+
+    function bit same_place(key_t a, key_t b);
+      return a.space == b.space && a.vmid == b.vmid && (a.vpn >> shift) == (b.vpn >> shift);
+    endfunction
+
+    // the way that a lookup hits, or -1
+    function int find(key_t k);
+      for (int w = 0; w < ways; w++)
+        if (valid[w] && same_place(keys[w], k) && (global_page[w] || keys[w].asid == k.asid))
+          return w;
+      return -1;
+    endfunction
+
+    function int victim();
+      int node;
+      if (policy == POLICY_BIT)
+        return int'(lru[0]);
+      if (policy == POLICY_ROUND)
+        return pointer;
+      node = 0;
+      for (int level = 0; level < 3; level++)
+        node = 2 * node + 1 + int'(lru[node]);
+      return node - 7;
+    endfunction
+
+    // every node on the way's path points away from it
+    function void touch(int way);
+      int node;
+      int parent;
+      if (policy == POLICY_BIT) begin
+        lru[0] = way == 0;
+      end else if (policy == POLICY_TREE) begin
+        node = way + 7;
+        while (node > 0) begin
+          parent = (node - 1) / 2;
+          lru[parent] = node == 2 * parent + 1;
+          node = parent;
+        end
+      end
+    endfunction
+
+    // same page, else the lowest invalid way, else the victim
+    function int fill(key_t k, bit global_fill);
+      int chosen;
+      chosen = -1;
+      for (int w = 0; w < ways; w++) begin
+        if (valid[w] && same_place(keys[w], k) && (keys[w].asid == k.asid || global_page[w] || global_fill)) begin
+          valid[w] = 0;
+          if (chosen < 0)
+            chosen = w;
+        end
+      end
+      for (int w = 0; w < ways && chosen < 0; w++)
+        if (!valid[w])
+          chosen = w;
+      if (chosen < 0) begin
+        chosen = victim();
+        if (policy == POLICY_ROUND)
+          pointer = (pointer + 1) % ways;
+      end
+      keys[chosen] = k;
+      global_page[chosen] = global_fill;
+      valid[chosen] = 1;
+      touch(chosen);
+      return chosen;
+    endfunction
+
+    // what an invalidation of the given kind removes
+    function void invalidate(int kind, key_t k);
+      bit hit;
+      for (int w = 0; w < ways; w++) begin
+        case (kind)
+          BY_ADDRESS:
+            hit = same_place(keys[w], k);
+          BY_ASID:
+            hit = keys[w].space == k.space && keys[w].vmid == k.vmid && keys[w].asid == k.asid && !global_page[w];
+          BY_VMID:
+            hit = keys[w].space == k.space && keys[w].vmid == k.vmid;
+          default:
+            hit = 1;
+        endcase
+        if (hit)
+          valid[w] = 0;
+      end
+    endfunction
+  endclass
+
   class random_source;
     logic [63:0] state;
 
@@ -167,10 +297,12 @@ package l2tlb_model_pkg;
   endclass
 
   // The page table is a function of the key and of how many changes have
-  // touched the key's page. Page size and the global bit never change.
+  // touched the key's page. Page size never changes, and the global bit
+  // changes only where a case asks for it.
   class page_table;
     logic [63:0] seed;
     remap_t history[$];
+    int global_turned [logic [55:0]];
 
     function new(logic [63:0] seed);
       this.seed = seed;
@@ -203,6 +335,33 @@ package l2tlb_model_pkg;
       return h[1:0] == 2'd0;
     endfunction
 
+    function logic [55:0] name_of(key_t k);
+      int size;
+      size = size_of(k);
+      return {k.space, k.vmid, page_of(k, size), 2'(size)};
+    endfunction
+
+    // the next change of the page's translation inverts its global bit
+    function void turn_global(key_t k);
+      global_turned[name_of(k)] = history.size();
+    endfunction
+
+    // A key's generation counts the changes that covered it, and a sweep by
+    // ASID covers some ASIDs of a page and not others, so the turn is placed
+    // by counting this key's changes ahead of it.
+    function logic global_at(key_t k, int generation);
+      logic [55:0] name;
+      int earlier;
+      name = name_of(k);
+      if (!global_turned.exists(name))
+        return global_of(k);
+      earlier = 0;
+      for (int i = 0; i < global_turned[name] && i < history.size(); i++)
+        if (history[i].changes && covers(history[i], k))
+          earlier++;
+      return generation > earlier ? !global_of(k) : global_of(k);
+    endfunction
+
     function xlate_t entry(key_t k, int generation);
       xlate_t x;
       logic [63:0] h;
@@ -211,7 +370,7 @@ package l2tlb_model_pkg;
       int size;
       size = size_of(k);
       x.size = 2'(size);
-      x.global_page = global_of(k);
+      x.global_page = global_at(k, generation);
       asid_part = x.global_page ? 16'd0 : k.asid;
       h = hash({24'd4, 8'(size), 32'(generation)}, {30'd0, k.space, k.vmid, asid_part}, {28'd0, page_of(k, size)});
       h2 = mix64(h);
@@ -496,6 +655,9 @@ package l2tlb_model_pkg;
     int longest;
     int invalidations_taken;
     int dones;
+    int invalidations_since_reset;
+    int dones_sent;
+    int done_barrier;
     int last_done_edge;
     int state;
     int ack_at;
@@ -526,6 +688,9 @@ package l2tlb_model_pkg;
       longest = 0;
       invalidations_taken = 0;
       dones = 0;
+      invalidations_since_reset = 0;
+      dones_sent = 0;
+      done_barrier = 0;
       last_done_edge = -1;
       state = WALKER_IN_RESET;
       ack_at = 0;
@@ -748,6 +913,9 @@ package l2tlb_model_pkg;
         end
       end
       open_invalidations.delete();
+      invalidations_since_reset = 0;
+      dones_sent = 0;
+      done_barrier = 0;
       defaults();
       ack_queued = 0;
     endfunction
@@ -869,6 +1037,8 @@ package l2tlb_model_pkg;
         log_edge.push_back(edge_number);
         log_entry.push_back(int'(m[75:72]));
       end
+      if (m[77:76] == MSG_DONE)
+        dones_sent++;
       if (m[77:76] == MSG_NOTICE && state == WALKER_WAIT_NOTICE) begin
         state = WALKER_WAIT_ACK;
         ack_at = edge_number + ack_delay;
@@ -880,6 +1050,20 @@ package l2tlb_model_pkg;
       logic [127:0] d;
       open_invalidation_t open;
       d = p.data;
+
+      // A packet behind an invalidation or configuration is taken only once
+      // that one has taken effect, which it does only after the walker has
+      // taken invalidation done of every invalidation ahead of it.
+      if (state == WALKER_RUNNING) begin
+        if (dones_sent < done_barrier)
+          errors.push_back($sformatf("packet of type %0d taken with %0d of %0d earlier invalidations done", d[127:126],
+                                     dones_sent, done_barrier));
+        if (d[127:126] == PKT_INVALIDATE || d[127:126] == PKT_CONFIGURE)
+          done_barrier = invalidations_since_reset;
+        if (d[127:126] == PKT_INVALIDATE)
+          invalidations_since_reset++;
+      end
+
       case (d[127:126])
         PKT_FILL: begin
           if (state == WALKER_RUNNING && (d[121:120] == 2'd0 || d[121:120] == 2'd3))

@@ -9,6 +9,13 @@ module l2tlb_tb;
     logic [31:0] id;
   } ask_t;
 
+  // a lookup of a replacement case and the walks that it must send
+  typedef struct {
+    key_t key;
+    int port;
+    int walks;
+  } probe_t;
+
   // stall policy lines after the four response readies
   localparam int LINE_WALKER = 4;
   localparam int LINE_PACKET = 5;
@@ -138,6 +145,7 @@ module l2tlb_tb;
   key_t pool [$];
   int fresh_percent = 30;
   bit used_pages [logic [55:0]];
+  bit used_regions [logic [44:0]];
 
   int max_hit_latency = -1;
   bit verbose = 1'b0;
@@ -683,6 +691,107 @@ module l2tlb_tb;
     return other;
   endfunction
 
+  function automatic logic [44:0] region_of(key_t k);
+    return {k.space, k.vmid, k.vpn[35:9]};
+  endfunction
+
+  function automatic bit unused(key_t k);
+    return !used_regions.exists(region_of(k)) && !used_pages.exists(mapping.name_of(k));
+  endfunction
+
+  function automatic void claim(key_t k);
+    used_regions[region_of(k)] = 1;
+    used_pages[mapping.name_of(k)] = 1;
+  endfunction
+
+  // a page of this size that a fill installs
+  function automatic bit usable(key_t k, int size, int global_want);
+    xlate_t x;
+    if (mapping.size_of(k) != size)
+      return 0;
+    x = mapping.current(k);
+    return !x.fault && (global_want < 0 || x.global_page == 1'(global_want));
+  endfunction
+
+  // a 4 KiB page in one set of one bank, under the current seed
+  function automatic key_t small_page(int space, int vmid, int asid, int bank, int set, int global_want = -1);
+    key_t k;
+    k.space = 2'(space);
+    k.vmid = 16'(vmid);
+    k.asid = 16'(asid);
+    for (int i = 0; i < 100000; i++) begin
+      k.vpn = 36'(random.next());
+      k.vpn[10:9] = 2'(bank);
+      k.vpn[7:0] = 8'(set) ^ set_4k({k.vpn[35:8], 8'd0}, walker.seed_4k);
+      if (unused(k) && usable(k, 0, global_want)) begin
+        claim(k);
+        return k;
+      end
+    end
+    fail("no 4 KiB page for the set");
+    return k;
+  endfunction
+
+  // a 2 MiB page in one set of one lane, under the current seed
+  function automatic key_t middle_page(int space, int vmid, int asid, int lane, int set, int global_want = -1);
+    key_t k;
+    k.space = 2'(space);
+    k.vmid = 16'(vmid);
+    k.asid = 16'(asid);
+    for (int i = 0; i < 100000; i++) begin
+      k.vpn = 36'(random.next());
+      k.vpn[10:9] = 2'(lane);
+      k.vpn[16:11] = 6'(set) ^ set_2m({k.vpn[35:17], 17'd0}, walker.seed_2m);
+      if (unused(k) && usable(k, 1, global_want)) begin
+        claim(k);
+        return k;
+      end
+    end
+    fail("no 2 MiB page for the set");
+    return k;
+  endfunction
+
+  // the same address in another context, where that is a page of the size
+  function automatic bit other_context(key_t k, int field, int size, output key_t other);
+    other = k;
+    case (field)
+      0: other.asid = k.asid + 16'd16;
+      1: other.vmid = k.vmid + 16'd16;
+      default: other.space = k.space + 2'd1;
+    endcase
+    if (field == 0 && mapping.current(k).global_page)
+      return 0;
+    if (field != 0 && !unused(other))
+      return 0;
+    if (!usable(other, size, -1))
+      return 0;
+    if (field != 0)
+      claim(other);
+    return 1;
+  endfunction
+
+  // Lookups of one phase, each port in its own order. Lookups of one set
+  // come from one port, so they reach the set in the order given.
+  task automatic run_probes(probe_t probes [$], string what);
+    int from;
+    int ids [$];
+    int wanted [key_t];
+    from = walker.mark();
+    foreach (probes[i]) begin
+      ids.push_back(ask(probes[i].port, probes[i].key, random.below(4)));
+      if (!wanted.exists(probes[i].key))
+        wanted[probes[i].key] = 0;
+      wanted[probes[i].key] += probes[i].walks;
+    end
+    foreach (ids[i])
+      wait_result(ids[i], 30000);
+    tick(2);
+    foreach (wanted[k])
+      expect_walks(from, k, KEY_EXACT, wanted[k], what);
+    if (verbose)
+      $display("TRACE %0d %s: %0d lookups, %0d walks", edges, what, probes.size(), walker.mark() - from);
+  endtask
+
   function automatic int taken_total();
     return accepted_count[0] + accepted_count[1] + accepted_count[2] + accepted_count[3];
   endfunction
@@ -1062,7 +1171,8 @@ module l2tlb_tb;
     flips[3] = 70'h1 << 61;
     flips[4] = 70'h1 << 69;
     foreach (flips[i]) begin
-      k = page(0, 15, 1, 0);
+      // a private page, so the echo with another ASID names another page
+      k = page(0, 15, 1, 0, 0);
       wrong = k ^ flips[i];
       walker.hold(k, KEY_EXACT);
       from = walker.mark();
@@ -1270,6 +1380,7 @@ module l2tlb_tb;
 
   task automatic run_directed_a();
     start_run();
+    case_small_lru();
     case_hits();
     case_merges();
     case_fill_in_flight();
@@ -1513,13 +1624,234 @@ module l2tlb_tb;
     end
   endtask
 
+  // a lookup at any offset inside a page of the size
+  function automatic key_t anywhere_in(key_t k, int size);
+    key_t other;
+    other = k;
+    if (size == 1)
+      other.vpn[8:0] = 9'(random.next());
+    if (size == 2)
+      other.vpn[17:0] = 18'(random.next());
+    return other;
+  endfunction
+
+  // Two pages in every set of every lane's 2 MiB array, in most sets one
+  // address in two contexts. A third page in some sets follows the LRU bit,
+  // and sweeps by VMID leave every set empty.
+  task automatic case_middle_sets();
+    set_model sets [4][64];
+    key_t evicted [4][64];
+    probe_t probes [$];
+    key_t contexts [$];
+    bit swept [key_t];
+    key_t k;
+    key_t other;
+    int port;
+    int first;
+    int way;
+    int dones;
+
+    walker.latency_min = 4;
+    walker.latency_max = 12;
+    for (int lane = 0; lane < 4; lane++)
+      for (int set = 0; set < 64; set++) begin
+        sets[lane][set] = new(2, POLICY_BIT, 9);
+        k = middle_page(0, 110, 1, lane, set, set % 4 == 1 ? 0 : -1);
+        void'(sets[lane][set].fill(k, mapping.current(k).global_page));
+        probes.push_back('{key: k, port: (lane + set) % 4, walks: 1});
+      end
+    run_probes(probes, "first page of a 2 MiB set");
+
+    probes.delete();
+    for (int lane = 0; lane < 4; lane++)
+      for (int set = 0; set < 64; set++) begin
+        if (set % 4 == 0 || !other_context(sets[lane][set].keys[0], set % 4 - 1, 1, k))
+          k = middle_page(0, 110, 2, lane, set);
+        way = sets[lane][set].fill(k, mapping.current(k).global_page);
+        if (way != 1)
+          fail($sformatf("bench: second page of 2 MiB set %0d went to way %0d", set, way));
+        probes.push_back('{key: k, port: (lane + set) % 4, walks: 1});
+      end
+    run_probes(probes, "second page of a 2 MiB set");
+
+    probes.delete();
+    for (int lane = 0; lane < 4; lane++)
+      for (int set = 0; set < 64; set++) begin
+        first = random.below(2);
+        for (int i = 0; i < 2; i++) begin
+          way = i == 0 ? first : 1 - first;
+          probes.push_back('{key: anywhere_in(sets[lane][set].keys[way], 1), port: lane, walks: 0});
+          sets[lane][set].touch(way);
+        end
+      end
+    run_probes(probes, "both pages of a 2 MiB set");
+
+    // A third page evicts the way that the LRU bit points at. The page that
+    // stays is hit, and the evicted page, walked again, evicts the third.
+    probes.delete();
+    for (int lane = 0; lane < 4; lane++)
+      for (int set = lane; set < 64; set += 4) begin
+        port = (lane + set) % 4;
+        if (random.chance(50)) begin
+          way = random.below(2);
+          probes.push_back('{key: anywhere_in(sets[lane][set].keys[way], 1), port: port, walks: 0});
+          sets[lane][set].touch(way);
+        end
+        k = middle_page(0, 110, 3, lane, set);
+        evicted[lane][set] = sets[lane][set].keys[sets[lane][set].victim()];
+        void'(sets[lane][set].fill(k, mapping.current(k).global_page));
+        probes.push_back('{key: k, port: port, walks: 1});
+      end
+    run_probes(probes, "third page of a 2 MiB set");
+    probes.delete();
+    for (int lane = 0; lane < 4; lane++)
+      for (int set = lane; set < 64; set += 4) begin
+        port = (lane + set) % 4;
+        way = int'(sets[lane][set].lru[0]);
+        probes.push_back('{key: anywhere_in(sets[lane][set].keys[way], 1), port: port, walks: 0});
+        sets[lane][set].touch(way);
+        probes.push_back('{key: evicted[lane][set], port: port, walks: 1});
+        void'(sets[lane][set].fill(evicted[lane][set], mapping.current(evicted[lane][set]).global_page));
+      end
+    run_probes(probes, "page evicted from a 2 MiB set");
+
+    // sweeps by VMID of every context in the case
+    for (int lane = 0; lane < 4; lane++)
+      for (int set = 0; set < 64; set++)
+        for (int w = 0; w < 2; w++) begin
+          k = sets[lane][set].keys[w];
+          other = '0;
+          other.space = k.space;
+          other.vmid = k.vmid;
+          if (!swept.exists(other))
+            contexts.push_back(other);
+          swept[other] = 1;
+        end
+    foreach (contexts[i]) begin
+      dones = walker.dones;
+      void'(walker.invalidate(BY_VMID, contexts[i], 1));
+      wait_done(dones + 1);
+      for (int lane = 0; lane < 4; lane++)
+        for (int set = 0; set < 64; set++)
+          sets[lane][set].invalidate(BY_VMID, contexts[i]);
+    end
+    settle();
+    probes.delete();
+    for (int lane = 0; lane < 4; lane++)
+      for (int set = 0; set < 64; set++)
+        for (int w = 0; w < 2; w++)
+          probes.push_back('{key: anywhere_in(sets[lane][set].keys[w], 1), port: (lane + set + w) % 4, walks: 1});
+    run_probes(probes, "2 MiB page after a sweep by VMID");
+    walker.latency_min = 8;
+    walker.latency_max = 30;
+  endtask
+
+  // one lookup at a time against the model of the 1 GiB array
+  task automatic large_lookup(set_model entries, key_t k, string what);
+    int from;
+    int id;
+    key_t probe;
+    probe = anywhere_in(k, 2);
+    from = walker.mark();
+    id = ask(random.below(4), probe, random.below(4));
+    wait_result(id);
+    tick(2);
+    expect_walks(from, probe, KEY_EXACT, entries.find(k) < 0 ? 1 : 0, what);
+    if (entries.find(k) < 0 && !mapping.current(k).fault)
+      void'(entries.fill(k, mapping.current(k).global_page));
+  endtask
+
+  // The 1 GiB array from reset: eight entries, then the round-robin victim,
+  // sweeps by ASID and a flush. Last, pages whose global bit has changed are
+  // filled from another ASID and take the place of their old entry. The
+  // sweeps leave the page table as it is, so that every ASID of a page turned
+  // global reads one translation.
+  task automatic case_large_entries();
+    set_model entries;
+    key_t pages [$];
+    key_t k;
+    int dones;
+
+    entries = new(8, POLICY_ROUND, 18);
+    for (int i = 0; i < 14; i++)
+      pages.push_back(page(0, 120, 1, 2, i % 7 == 3 ? 1 : 0, 0));
+    foreach (pages[i])
+      large_lookup(entries, pages[i], $sformatf("1 GiB page %0d in order", i));
+    for (int step_number = 0; step_number < 60; step_number++) begin
+      if (step_number % 20 == 19) begin
+        dones = walker.dones;
+        if (step_number == 59) begin
+          void'(walker.invalidate(BY_ALL, pages[0], 0));
+          entries.invalidate(BY_ALL, pages[0]);
+        end else begin
+          void'(walker.invalidate(BY_ASID, pages[0], 0));
+          entries.invalidate(BY_ASID, pages[0]);
+        end
+        wait_done(dones + 1);
+        settle();
+      end
+      large_lookup(entries, pages[random.below(pages.size())], "1 GiB page at random");
+    end
+    for (int i = 0; i < 20; i++)
+      large_lookup(entries, pages[(i * 5) % pages.size()], "1 GiB page after a flush");
+
+    for (int w = 0; w < 8; w++) begin
+      k = entries.keys[w];
+      if (!entries.valid[w] || entries.global_page[w])
+        continue;
+      mapping.turn_global(k);
+      remap_quietly(k);
+      large_lookup(entries, with_asid(k, 5), "1 GiB page turned global, from another ASID");
+      if (entries.find(k) != w)
+        fail("bench: a page turned global did not take its old entry");
+      large_lookup(entries, with_asid(k, 6), "1 GiB page turned global, from a third ASID");
+      for (int i = 0; i < 8; i++)
+        if (entries.valid[i])
+          large_lookup(entries, entries.keys[i], "1 GiB entry beside a page turned global");
+    end
+    settle();
+  endtask
+
+  // a second invalidation or a configuration waits until the walker has
+  // taken invalidation done of the first
+  task automatic case_done_order();
+    key_t k;
+    int dones;
+    int start;
+    k = page(0, 49, 1, 0);
+    lookup(0, k);
+    settle();
+    for (int variant = 0; variant < 2; variant++) begin
+      hold_line[LINE_WALKER] = 1'b1;
+      dones = walker.dones;
+      void'(walker.invalidate(BY_ADDRESS, k, 0));
+      if (variant == 0)
+        void'(walker.invalidate(BY_VMID, k, 0));
+      else
+        walker.configure(walker.seed_4k, walker.seed_2m, walker.enable_2m, walker.enable_1g, 1'b0);
+      void'(walker.invalidate(BY_ASID, k, 0));
+      start = edges;
+      while (walker.dones == dones && edges - start < 2000)
+        tick();
+      tick(400);
+      if (walker.dones != dones + 1)
+        fail($sformatf("%0d invalidation done messages shown while the walker took none", walker.dones - dones));
+      hold_line[LINE_WALKER] = 1'b0;
+      wait_done(dones + (variant == 0 ? 3 : 2));
+      settle();
+    end
+  endtask
+
   task automatic run_directed_b();
     start_run();
+    case_large_entries();
+    case_middle_sets();
     case_invalidate_arrays();
     case_invalidate_walks();
     case_invalidate_large();
     case_stale_second_walk();
     case_done_waits();
+    case_done_order();
     finish_run();
   endtask
 
@@ -1643,8 +1975,190 @@ module l2tlb_tb;
     settle();
   endtask
 
+  function automatic void shuffle(ref int order [8]);
+    int other;
+    int swap;
+    for (int i = 7; i > 0; i--) begin
+      other = random.below(i + 1);
+      swap = order[i];
+      order[i] = order[other];
+      order[other] = swap;
+    end
+  endfunction
+
+  // Two pages in every set of every bank, then a hit of each. A set whose
+  // valid and LRU bits never change would keep one of them at most.
+  task automatic case_small_sweep();
+    probe_t probes [$];
+    probe_t hits [$];
+    key_t k;
+    walker.latency_min = 4;
+    walker.latency_max = 12;
+    for (int number = 0; number < 2; number++) begin
+      probes.delete();
+      for (int b = 0; b < 4; b++)
+        for (int s = 0; s < 256; s++) begin
+          k = small_page(0, 100 + s % 4, 1 + (s + number) % 3, b, s);
+          probes.push_back('{key: k, port: (b + s) % 4, walks: 1});
+          hits.push_back('{key: k, port: b, walks: 0});
+        end
+      run_probes(probes, $sformatf("page %0d of every 4 KiB set", number));
+    end
+    run_probes(hits, "hit in every 4 KiB set");
+    walker.latency_min = 8;
+    walker.latency_max = 30;
+  endtask
+
+  // Sets on one diagonal of each bank's rows (one set in each group of 16, a
+  // different row in each) are filled past their eight ways. Hits steer the
+  // pseudo-LRU, and the walks show which page each fill evicted.
+  task automatic case_small_lru();
+    set_model sets [4][256];
+    key_t incoming [4][256];
+    probe_t probes [$];
+    int chosen [$];
+    int order [8];
+    key_t k;
+    int bank;
+    int set;
+    int port;
+    int way;
+    int target;
+    int count;
+
+    walker.latency_min = 4;
+    walker.latency_max = 12;
+    for (int b = 0; b < 4; b++)
+      for (int g = 0; g < 16; g++) begin
+        chosen.push_back(b * 256 + 16 * g + (g + b + 1) % 16);
+        sets[b][16 * g + (g + b + 1) % 16] = new(8, POLICY_TREE, 0);
+      end
+
+    // eight pages, some of them one address in another ASID, VMID or space
+    for (int i = 0; i < 8; i++) begin
+      probes.delete();
+      foreach (chosen[c]) begin
+        bank = chosen[c] / 256;
+        set = chosen[c] % 256;
+        if (i % 2 == 1 || i == 0 || !other_context(sets[bank][set].keys[i - 1], i / 2 - 1, 0, k))
+          k = small_page(0, 100 + set % 4, 1 + (set + i) % 3, bank, set);
+        way = sets[bank][set].fill(k, mapping.current(k).global_page);
+        if (way != i)
+          fail($sformatf("bench: page %0d of set %0d went to way %0d", i, set, way));
+        probes.push_back('{key: k, port: (bank + set) % 4, walks: 1});
+      end
+      run_probes(probes, $sformatf("page %0d of a full 4 KiB set", i));
+    end
+
+    // Rounds 0 to 7 steer the victim to each way in turn: its sibling is hit,
+    // then a way of the other pair, then a way of the other half. Later
+    // rounds hit ways at random.
+    foreach (chosen[c])
+      incoming[chosen[c] / 256][chosen[c] % 256] = small_page(0, 104, 4, chosen[c] / 256, chosen[c] % 256);
+    for (int round = 0; round < 12; round++) begin
+      probes.delete();
+      foreach (chosen[c]) begin
+        bank = chosen[c] / 256;
+        set = chosen[c] % 256;
+        port = (bank + round) % 4;
+        count = round < 8 ? random.below(3) : random.range(1, 4);
+        for (int i = 0; i < count + (round < 8 ? 3 : 0); i++) begin
+          target = (round + set) % 8;
+          if (i < count)
+            way = random.below(8);
+          else if (i == count)
+            way = target ^ 1;
+          else if (i == count + 1)
+            way = target ^ 2 ^ random.below(2);
+          else
+            way = target ^ 4 ^ random.below(4);
+          probes.push_back('{key: sets[bank][set].keys[way], port: port, walks: 0});
+          sets[bank][set].touch(way);
+        end
+        if (round < 8 && sets[bank][set].victim() != (round + set) % 8)
+          fail("bench: steering missed its victim");
+        way = sets[bank][set].victim();
+        k = incoming[bank][set];
+        incoming[bank][set] = sets[bank][set].keys[way];
+        void'(sets[bank][set].fill(k, mapping.current(k).global_page));
+        probes.push_back('{key: k, port: port, walks: 1});
+      end
+      run_probes(probes, $sformatf("pseudo-LRU round %0d, hits and a fill", round));
+
+      probes.delete();
+      foreach (chosen[c]) begin
+        bank = chosen[c] / 256;
+        set = chosen[c] % 256;
+        foreach (order[w])
+          order[w] = w;
+        shuffle(order);
+        foreach (order[i]) begin
+          probes.push_back('{key: sets[bank][set].keys[order[i]], port: (bank + round) % 4, walks: 0});
+          sets[bank][set].touch(order[i]);
+        end
+      end
+      run_probes(probes, $sformatf("pseudo-LRU round %0d, pages that stay", round));
+    end
+
+    probes.delete();
+    foreach (chosen[c]) begin
+      bank = chosen[c] / 256;
+      set = chosen[c] % 256;
+      probes.push_back('{key: incoming[bank][set], port: (bank + set) % 4, walks: 1});
+    end
+    run_probes(probes, "page evicted by the last round");
+    walker.latency_min = 8;
+    walker.latency_max = 30;
+  endtask
+
+  // misses queued behind a full miss queue are marked by the fill that covers them
+  task automatic case_covered_backlog();
+    key_t k;
+    key_t others [$];
+    int ids [$];
+    int from;
+    int start;
+    for (int bank = 0; bank < 4; bank++) begin
+      k = page(0, 54, 1, 0, 0, 0, bank);
+      others.delete();
+      for (int i = 0; i < 15; i++)
+        others.push_back(page(0, 54, 2, 0, -1, -1, (bank + 1 + i % 3) % 4));
+      walker.hold(k, KEY_EXACT);
+      from = walker.mark();
+      ids.delete();
+      ids.push_back(ask(0, k));
+      wait_walk(from, k, KEY_EXACT);
+
+      // the walk stays held, a second one would not be
+      walker.clear_holds();
+      foreach (others[i])
+        walker.hold(others[i], KEY_EXACT);
+      foreach (others[i])
+        void'(ask(1 + i % 3, others[i]));
+      start = edges;
+      while (walker.mark() - from < 16 && edges - start < 1000)
+        tick();
+      if (walker.mark() - from != 16)
+        fail($sformatf("%0d walks where 16 fill the miss queue", walker.mark() - from));
+
+      // head, candidate and a full miss FIFO, all of the same key
+      for (int i = 0; i < 10; i++)
+        ids.push_back(ask(i % 4, k, i % 3));
+      tick(40);
+      void'(walker.release_now(k, KEY_EXACT));
+      foreach (ids[i])
+        wait_result(ids[i]);
+      walker.clear_holds();
+      void'(walker.release_walks('0, '0, edges));
+      settle();
+      expect_walks(from, k, KEY_EXACT, 1, "misses queued behind a full miss queue and covered by the fill");
+    end
+  endtask
+
   task automatic run_directed_c();
     start_run();
+    case_small_sweep();
+    case_covered_backlog();
     case_completion_meets_hits();
     case_sibling_stream();
     case_full_fifo();
@@ -2089,7 +2603,7 @@ module l2tlb_tb;
         run_directed_b();
       end
       "directed_c": begin
-        max_edges = 40000;
+        max_edges = 60000;
         run_directed_c();
       end
       "backlog": begin

@@ -345,8 +345,10 @@ module l2tlb (
     .feed_out     ()
   );
 
-  // 2 MiB arrays
+  // 2 MiB arrays, comparing on the merge's copy of the key at I+2
 
+  wire [3:0]   probe_lookup;
+  wire [279:0] probe_key;
   wire [3:0]   array2m_hit;
   wire [123:0] array2m_ppn;
   wire [15:0]  array2m_perm;
@@ -355,7 +357,7 @@ module l2tlb (
   genvar b;
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_lane
-      wire [69:0] key = lane_key[b*70 +: 70];
+      wire [69:0] key = probe_key[b*70 +: 70];
 
       l2tlb_array2m u_array2m (
         .clk          (clk),
@@ -364,15 +366,15 @@ module l2tlb (
         .enable_2m    (enable_2m),
         .issue_op     (array2m_op[b*3 +: 3]),
         .issue_index  (array2m_index[b*6 +: 6]),
-        .issue_tag    (key[35:17]),
-        .issue_space  (key[69:68]),
-        .issue_vmid   (key[67:52]),
-        .issue_asid   (key[51:36]),
         .issue_global (lane_global[b]),
         .issue_ppn    (lane_ppn[b*40+9 +: 31]),
         .issue_perm   (lane_perm[b*4 +: 4]),
         .issue_attr   (lane_attr[b*4 +: 4]),
         .issue_inject (lane_inject[b]),
+        .probe_tag    (key[35:17]),
+        .probe_space  (key[69:68]),
+        .probe_vmid   (key[67:52]),
+        .probe_asid   (key[51:36]),
         .result_hit   (array2m_hit[b]),
         .result_ppn   (array2m_ppn[b*31 +: 31]),
         .result_perm  (array2m_perm[b*4 +: 4]),
@@ -387,21 +389,14 @@ module l2tlb (
   wire [87:0] array1g_ppn;
   wire [15:0] array1g_perm;
   wire [15:0] array1g_attr;
-  wire [3:0]  lane_lookup;
-
-  generate
-    for (b = 0; b < 4; b = b + 1) begin : g_lookup
-      assign lane_lookup[b] = lane_valid[b] & (lane_op[b*3 +: 3] == 3'd1);
-    end
-  endgenerate
 
   l2tlb_array1g u_array1g (
     .clk          (clk),
     .rst_n        (unit_rst_n),
     .scan_en      (scan_en),
     .enable_1g    (enable_1g),
-    .lookup_valid (lane_lookup),
-    .lookup_key   (lane_key),
+    .probe_lookup (probe_lookup),
+    .probe_key    (probe_key),
     .g1_fill      (g1_fill),
     .g1_inval     (g1_inval),
     .g1_flush     (g1_flush),
@@ -439,6 +434,8 @@ module l2tlb (
     .lane_ppn      (lane_ppn),
     .lane_perm     (lane_perm),
     .lane_attr     (lane_attr),
+    .probe_lookup  (probe_lookup),
+    .probe_key     (probe_key),
     .bank_hit      (bank_hit),
     .bank_ppn      (bank_ppn),
     .bank_perm     (bank_perm),

@@ -4,8 +4,8 @@ module l2tlb_array1g (
   input           scan_en,
   input           enable_1g,
 
-  input  [3:0]    lookup_valid,
-  input  [279:0]  lookup_key,
+  input  [3:0]    probe_lookup,
+  input  [279:0]  probe_key,
 
   input           g1_fill,
   input           g1_inval,
@@ -152,66 +152,49 @@ module l2tlb_array1g (
     end
   endgenerate
 
-  // compare ports, one per lane, result at I+3
+  // compare ports, one per lane, on the merge's copy of the key at I+2. the
+  // matching entry is registered and read after I+3, so an entry written at
+  // I+3 does not count as a hit and the lookup, marked seen, misses instead
 
   genvar b;
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_lane
-      reg         lookup_1;
-      reg  [51:0] key_1;
-      reg         hit_2;
-      reg  [29:0] data_2;
+      wire [69:0] key = probe_key[b*70 +: 70];
       reg         hit_3;
-      reg  [29:0] data_3;
-      wire        key_clk;
+      reg  [ENTRIES-1:0] match_3;
       reg  [ENTRIES-1:0] match;
       reg  [29:0] data;
       integer     n;
 
-      always @(posedge clk) begin
-        if (!reset_n_q) begin
-          lookup_1 <= 1'b0;
-          hit_2 <= 1'b0;
-          hit_3 <= 1'b0;
-        end else begin
-          lookup_1 <= lookup_valid[b] & enable_1g;
-          hit_2 <= |match;
-          hit_3 <= hit_2;
-        end
+      always @(*) begin
+        for (n = 0; n < ENTRIES; n = n + 1)
+          match[n] = valid_q[n] & ~written[n] &
+                     (entry_vpn[n*18 +: 18] == key[35:18]) &
+                     (entry_space[n*2 +: 2] == key[69:68]) &
+                     (entry_vmid[n*16 +: 16] == key[67:52]) &
+                     (entry_global[n] | (entry_asid[n*16 +: 16] == key[51:36]));
       end
 
-      clock_gate u_key_gate (
-        .clk         (clk),
-        .enable      (lookup_valid[b]),
-        .test_enable (scan_en),
-        .gated_clk   (key_clk)
-      );
+      always @(posedge clk) begin
+        if (!reset_n_q)
+          hit_3 <= 1'b0;
+        else
+          hit_3 <= probe_lookup[b] & enable_1g & (|match);
+      end
 
-      // space, vmid, asid and vpn[35:18]
-      always @(posedge key_clk)
-        key_1 <= {lookup_key[b*70+36 +: 34], lookup_key[b*70+18 +: 18]};
+      always @(posedge clk)
+        match_3 <= match;
 
       always @(*) begin
         data = 30'd0;
-        for (n = 0; n < ENTRIES; n = n + 1) begin
-          match[n] = lookup_1 & valid_q[n] &
-                     (entry_vpn[n*18 +: 18] == key_1[17:0]) &
-                     (entry_space[n*2 +: 2] == key_1[51:50]) &
-                     (entry_vmid[n*16 +: 16] == key_1[49:34]) &
-                     (entry_global[n] | (entry_asid[n*16 +: 16] == key_1[33:18]));
-          data = data | ({30{match[n]}} & entry_data[n*30 +: 30]);
-        end
-      end
-
-      always @(posedge clk) begin
-        data_2 <= data;
-        data_3 <= data_2;
+        for (n = 0; n < ENTRIES; n = n + 1)
+          data = data | ({30{match_3[n]}} & entry_data[n*30 +: 30]);
       end
 
       assign result_hit[b] = hit_3;
-      assign result_ppn[b*22 +: 22] = data_3[21:0];
-      assign result_perm[b*4 +: 4] = data_3[25:22];
-      assign result_attr[b*4 +: 4] = data_3[29:26];
+      assign result_ppn[b*22 +: 22] = data[21:0];
+      assign result_perm[b*4 +: 4] = data[25:22];
+      assign result_attr[b*4 +: 4] = data[29:26];
     end
   endgenerate
 

@@ -6,15 +6,16 @@ module l2tlb_array2m (
 
   input  [2:0]    issue_op,
   input  [5:0]    issue_index,
-  input  [18:0]   issue_tag,
-  input  [1:0]    issue_space,
-  input  [15:0]   issue_vmid,
-  input  [15:0]   issue_asid,
   input           issue_global,
   input  [30:0]   issue_ppn,
   input  [3:0]    issue_perm,
   input  [3:0]    issue_attr,
   input           issue_inject,
+
+  input  [18:0]   probe_tag,
+  input  [1:0]    probe_space,
+  input  [15:0]   probe_vmid,
+  input  [15:0]   probe_asid,
 
   output          result_hit,
   output [30:0]   result_ppn,
@@ -31,8 +32,6 @@ module l2tlb_array2m (
   localparam OP_FLUSH = 3'd6;
 
   localparam SETS = 64;
-  localparam GROUPS = 8;
-  localparam GROUP_SETS = SETS / GROUPS;
 
   reg reset_n_q;
 
@@ -41,12 +40,10 @@ module l2tlb_array2m (
 
   // input register, edge I+1
 
+  // nothing enters the lane in the two cycles after a fill, so this register
+  // holds the fill's set and data until its write at I+4
   reg  [2:0]  op_1;
   reg  [5:0]  index_1;
-  reg  [18:0] tag_1;
-  reg  [1:0]  space_1;
-  reg  [15:0] vmid_1;
-  reg  [15:0] asid_1;
   reg         global_1;
   reg  [30:0] ppn_1;
   reg  [3:0]  perm_1;
@@ -70,10 +67,6 @@ module l2tlb_array2m (
 
   always @(posedge input_clk) begin
     index_1 <= issue_index;
-    tag_1 <= issue_tag;
-    space_1 <= issue_space;
-    vmid_1 <= issue_vmid;
-    asid_1 <= issue_asid;
     global_1 <= issue_global;
     ppn_1 <= issue_ppn;
     perm_1 <= issue_perm;
@@ -84,17 +77,7 @@ module l2tlb_array2m (
   // valid and lru bits of the set, edge I+2
 
   reg  [2:0]  op_2;
-  reg         read_2;
   reg  [5:0]  index_2;
-  reg  [18:0] tag_2;
-  reg  [1:0]  space_2;
-  reg  [15:0] vmid_2;
-  reg  [15:0] asid_2;
-  reg         global_2;
-  reg  [30:0] ppn_2;
-  reg  [3:0]  perm_2;
-  reg  [3:0]  attr_2;
-  reg         inject_2;
   reg  [1:0]  valid_2;
   reg         lru_2;
   wire        stage_2_clk;
@@ -111,10 +94,10 @@ module l2tlb_array2m (
   always @(posedge clk) begin
     if (!reset_n_q) begin
       op_2 <= OP_NONE;
-      read_2 <= 1'b0;
+      valid_2 <= 2'd0;
     end else begin
       op_2 <= op_1;
-      read_2 <= read_1;
+      valid_2 <= valid_bits[index_1*2 +: 2] & {2{read_1}};
     end
   end
 
@@ -127,38 +110,30 @@ module l2tlb_array2m (
 
   always @(posedge stage_2_clk) begin
     index_2 <= index_1;
-    tag_2 <= tag_1;
-    space_2 <= space_1;
-    vmid_2 <= vmid_1;
-    asid_2 <= asid_1;
-    global_2 <= global_1;
-    ppn_2 <= ppn_1;
-    perm_2 <= perm_1;
-    attr_2 <= attr_1;
-    inject_2 <= inject_1;
-    valid_2 <= valid_bits[index_1*2 +: 2];
     lru_2 <= lru_bits[index_1];
   end
 
-  // sram read at I+2, fill write at I+4
+  // sram read at I+2, fill reread at I+3 and write at I+4, all at index_1
 
   reg          write_3;
   reg  [5:0]   index_3;
   reg          fill_way_3;
-  reg  [95:0]  kept_3;
   wire [255:0] write_word;
   wire [255:0] read_word;
 
+  wire lookup_2 = op_2 == OP_LOOKUP;
+  wire fill_2 = op_2 == OP_FILL;
+
   sram_64x256 u_sram (
     .clk        (clk),
-    .enable     (read_1 | write_3),
+    .enable     (read_1 | fill_2 | write_3),
     .write      (write_3),
-    .address    (write_3 ? index_3 : index_1),
+    .address    (index_1),
     .write_data (write_word),
     .read_data  (read_word)
   );
 
-  // compare, parity and way choice, edge I+3
+  // compare on the merge's key, parity and way choice, edge I+3
 
   wire [1:0] live;
   wire [1:0] corrupt;
@@ -180,27 +155,22 @@ module l2tlb_array2m (
       wire [2:0]   parity = entry[95:93];
       wire [2:0]   check = {^entry[92:62], ^entry[61:31], ^entry[30:0]};
 
-      wire same_context = (space == space_2) & (vmid == vmid_2);
-      wire same_tag = tag == tag_2;
-      wire same_asid = asid == asid_2;
+      wire same_context = (space == probe_space) & (vmid == probe_vmid);
+      wire same_tag = tag == probe_tag;
+      wire same_asid = asid == probe_asid;
 
-      assign live[w] = read_2 & valid_2[w] & (check == parity);
-      assign corrupt[w] = read_2 & valid_2[w] & (check != parity);
+      assign live[w] = valid_2[w] & (check == parity);
+      assign corrupt[w] = valid_2[w] & (check != parity);
       assign hit_way[w] = live[w] & same_context & same_tag & (is_global | same_asid);
-      assign same_page[w] = live[w] & same_context & same_tag & (is_global | global_2 | same_asid);
+      assign same_page[w] = live[w] & same_context & same_tag & (is_global | global_1 | same_asid);
       assign address_match[w] = live[w] & same_context & same_tag;
       assign asid_match[w] = live[w] & same_context & ~is_global & same_asid;
       assign vmid_match[w] = live[w] & same_context;
     end
   endgenerate
 
-  wire lookup_2 = op_2 == OP_LOOKUP;
-  wire fill_2 = op_2 == OP_FILL;
-
-  // same page, else an invalid way, else the lru way
-  wire fill_way = same_page[1] |
-                  (~same_page[0] & live[0] & ~live[1]) |
-                  (~same_page[0] & live[0] & live[1] & lru_2);
+  // the lower way of the same page, else the lower invalid way, else the lru way
+  wire fill_way = ~same_page[0] & (same_page[1] | (live[0] & ~live[1]) | (live[0] & live[1] & lru_2));
 
   reg  [1:0] clear_2;
 
@@ -220,9 +190,9 @@ module l2tlb_array2m (
     endcase
   end
 
-  wire [1:0]   hit_select = hit_way & {2{lookup_2 & enable_2m}};
-  wire         hit_2 = |hit_select;
-  wire [38:0]  hit_entry = ({39{hit_select[0]}} & read_word[92:54]) | ({39{hit_select[1]}} & read_word[220:182]);
+  // two live ways never hold one page, so the data is chosen by way 1 alone
+  // and is don't-care without a hit
+  wire [38:0]  hit_entry = hit_way[1] ? read_word[220:182] : read_word[92:54];
 
   reg          hit_3;
   reg          hit_way_3;
@@ -231,7 +201,6 @@ module l2tlb_array2m (
   reg  [3:0]   attr_3;
   reg          flush_3;
   reg  [1:0]   clear_3;
-  wire         kept_clk;
 
   always @(posedge clk) begin
     if (!reset_n_q) begin
@@ -240,7 +209,7 @@ module l2tlb_array2m (
       flush_3 <= 1'b0;
       clear_3 <= 2'd0;
     end else begin
-      hit_3 <= hit_2;
+      hit_3 <= lookup_2 & (|hit_way);
       write_3 <= fill_2;
       flush_3 <= op_2 == OP_FLUSH;
       clear_3 <= clear_2;
@@ -248,7 +217,7 @@ module l2tlb_array2m (
   end
 
   always @(posedge clk) begin
-    hit_way_3 <= hit_select[1];
+    hit_way_3 <= hit_way[1];
     fill_way_3 <= fill_way;
     index_3 <= index_2;
     ppn_3 <= hit_entry[30:0];
@@ -256,75 +225,53 @@ module l2tlb_array2m (
     attr_3 <= hit_entry[38:35];
   end
 
-  // the other way is written back from the probe
-  clock_gate u_kept_gate (
-    .clk         (clk),
-    .enable      (fill_2),
-    .test_enable (scan_en),
-    .gated_clk   (kept_clk)
-  );
-
-  always @(posedge kept_clk)
-    kept_3 <= fill_way ? read_word[95:0] : read_word[223:128];
-
-  // the new entry comes from stage 2, which holds the fill through the two idle cycles behind it
-  wire [92:0] new_data = {attr_2, perm_2, ppn_2, global_2, space_2, asid_2, vmid_2, tag_2};
-  wire [2:0]  new_parity = {^new_data[92:62], ^new_data[61:31], ^new_data[30:0] ^ inject_2};
+  // the new entry from the held input register and the merge's key, the
+  // other way as reread at I+3
+  wire [92:0] new_data = {attr_1, perm_1, ppn_1, global_1, probe_space, probe_asid, probe_vmid, probe_tag};
+  wire [2:0]  new_parity = {^new_data[92:62], ^new_data[61:31], ^new_data[30:0] ^ inject_1};
   wire [95:0] new_entry = {new_parity, new_data};
 
-  assign write_word = fill_way_3 ? {32'd0, new_entry, 32'd0, kept_3} : {32'd0, kept_3, 32'd0, new_entry};
+  assign write_word = fill_way_3 ? {32'd0, new_entry, 32'd0, read_word[95:0]} :
+                                   {32'd0, read_word[223:128], 32'd0, new_entry};
 
   assign result_hit = hit_3;
   assign result_ppn = ppn_3;
   assign result_perm = perm_3;
   assign result_attr = attr_3;
 
-  // valid and lru flops, written at I+4
+  // valid and lru flops, written at I+4, one clock gate a set
 
-  wire [GROUPS-1:0] group_clk;
+  wire [1:0] filled = {write_3 & fill_way_3, write_3 & ~fill_way_3};
+  wire       kill = ~reset_n_q | flush_3;
+  wire       touched = write_3 | hit_3 | (|clear_3);
+  wire       lru_write = write_3 | hit_3;
+  wire       lru_next = write_3 ? ~fill_way_3 : ~hit_way_3;
 
-  genvar g;
   genvar s;
   generate
-    for (g = 0; g < GROUPS; g = g + 1) begin : g_group
-      wire touched = (index_3[5:3] == g) & (write_3 | hit_3 | (|clear_3));
+    for (s = 0; s < SETS; s = s + 1) begin : g_set
+      reg  [1:0] valid_q;
+      reg        lru_q;
+      wire       set_clk;
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (touched | flush_3 | ~reset_n_q),
+        .enable      (kill | (touched & (index_3 == s))),
         .test_enable (scan_en),
-        .gated_clk   (group_clk[g])
+        .gated_clk   (set_clk)
       );
 
-      for (s = 0; s < GROUP_SETS; s = s + 1) begin : g_set
-        localparam integer SET = g * GROUP_SETS + s;
-
-        reg  [1:0] valid_q;
-        reg        lru_q;
-        wire       selected = index_3 == SET[5:0];
-        wire [1:0] filled = {write_3 & fill_way_3, write_3 & ~fill_way_3};
-
-        always @(posedge group_clk[g]) begin
-          if (!reset_n_q | flush_3) begin
-            valid_q <= 2'd0;
-          end else if (selected) begin
-            valid_q <= (valid_q & ~clear_3) | filled;
-          end
-        end
-
-        always @(posedge group_clk[g]) begin
-          if (!reset_n_q) begin
-            lru_q <= 1'b0;
-          end else if (selected & write_3) begin
-            lru_q <= ~fill_way_3;
-          end else if (selected & hit_3) begin
-            lru_q <= ~hit_way_3;
-          end
-        end
-
-        assign valid_bits[SET*2 +: 2] = valid_q;
-        assign lru_bits[SET] = lru_q;
+      // a flush keeps the lru bit
+      always @(posedge set_clk) begin
+        valid_q <= {2{~kill}} & ((valid_q & ~clear_3) | filled);
+        if (!reset_n_q)
+          lru_q <= 1'b0;
+        else if (lru_write)
+          lru_q <= lru_next;
       end
+
+      assign valid_bits[s*2 +: 2] = valid_q;
+      assign lru_bits[s] = lru_q;
     end
   endgenerate
 

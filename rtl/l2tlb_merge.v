@@ -15,6 +15,9 @@ module l2tlb_merge (
   input  [15:0]   lane_perm,
   input  [15:0]   lane_attr,
 
+  output [3:0]    probe_lookup,
+  output [279:0]  probe_key,
+
   input  [3:0]    bank_hit,
   input  [159:0]  bank_ppn,
   input  [15:0]   bank_perm,
@@ -43,6 +46,11 @@ module l2tlb_merge (
   localparam OP_FILL = 3'd2;
   localparam OP_COMPLETE = 3'd7;
 
+  localparam KIND_OTHER = 2'd0;
+  localparam KIND_LOOKUP = 2'd1;
+  localparam KIND_FILL = 2'd2;
+  localparam KIND_COMPLETE = 2'd3;
+
   function permitted;
     input [1:0] access;
     input [2:0] perm;
@@ -63,11 +71,12 @@ module l2tlb_merge (
   always @(posedge clk)
     reset_n_q <= rst_n;
 
-  wire [3:0]  filling;
-  wire [3:0]  busy;
+  wire [3:0]   filling;
+  wire [3:0]   busy;
+  wire [3:0]   steer;
   wire [3:0]   respond;
   wire [7:0]   respond_port;
-  wire [255:0] response;
+  wire [239:0] response;
 
   assign fill_written = (|filling) | g1_fill;
   assign lanes_idle = ~(|busy);
@@ -75,6 +84,8 @@ module l2tlb_merge (
   genvar b;
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_lane
+      localparam [1:0] LANE = b;
+
       wire [2:0]  op = lane_op[b*3 +: 3];
       wire [1:0]  access = lane_access[b*2 +: 2];
       wire [69:0] key = lane_key[b*70 +: 70];
@@ -82,6 +93,21 @@ module l2tlb_merge (
       wire [3:0]  perm = lane_perm[b*4 +: 4];
       wire [3:0]  attr = lane_attr[b*4 +: 4];
       wire [1:0]  size = (lane_size[b*2 +: 2] == 2'd3) ? 2'd0 : lane_size[b*2 +: 2];
+
+      reg  [1:0]  kind;
+
+      always @(*) begin
+        case (op)
+          OP_LOOKUP:
+            kind = KIND_LOOKUP;
+          OP_FILL:
+            kind = KIND_FILL;
+          OP_COMPLETE:
+            kind = KIND_COMPLETE;
+          default:
+            kind = KIND_OTHER;
+        endcase
+      end
 
       // completion fields are formed here and ride in place of the key
       reg  [39:0] filled_ppn;
@@ -101,29 +127,32 @@ module l2tlb_merge (
       assign completion = lane_fault[b] ? {2'd1, size, 48'd0} :
                           {permitted(access, perm[2:0]) ? 2'd0 : 2'd2, size, attr, perm, filled_ppn};
 
+      // vpn[10:9] is the lane number, so the key rides without it
+      wire [67:0] body = (op == OP_COMPLETE) ? {16'd0, completion} : {key[69:11], key[8:0]};
+
       // operation fields, I+1 to I+3
 
       reg         valid_1;
       reg         valid_2;
       reg         valid_3;
-      reg  [2:0]  op_1;
-      reg  [2:0]  op_2;
-      reg  [2:0]  op_3;
-      reg  [1:0]  port_1;
+      reg  [1:0]  kind_1_n;
+      reg  [1:0]  kind_2;
+      reg  [1:0]  kind_3_n;
+      reg  [1:0]  port_1_n;
       reg  [1:0]  port_2;
-      reg  [1:0]  port_3;
-      reg  [7:0]  tag_1;
+      reg  [1:0]  port_3_n;
+      reg  [7:0]  tag_1_n;
       reg  [7:0]  tag_2;
-      reg  [7:0]  tag_3;
-      reg  [1:0]  access_1;
+      reg  [7:0]  tag_3_n;
+      reg  [1:0]  access_1_n;
       reg  [1:0]  access_2;
-      reg  [1:0]  access_3;
+      reg  [1:0]  access_3_n;
       reg         seen_1;
       reg         seen_2;
       reg         seen_3;
-      reg  [69:0] body_1;
-      reg  [69:0] body_2;
-      reg  [69:0] body_3;
+      reg  [67:0] body_1_n;
+      reg  [67:0] body_2;
+      reg  [67:0] body_3_n;
       wire        clk_1;
       wire        clk_2;
       wire        clk_3;
@@ -161,39 +190,54 @@ module l2tlb_merge (
         .gated_clk   (clk_3)
       );
 
+      // stages 1 and 3 hold their fields inverted, because the library's flops
+      // have only an inverted output and a copy between stages then needs no
+      // inverter
+
       // a lookup in flight when a fill is written is marked seen
       always @(posedge clk_1) begin
-        op_1 <= op;
-        port_1 <= lane_port[b*2 +: 2];
-        tag_1 <= lane_tag[b*8 +: 8];
-        access_1 <= access;
+        kind_1_n <= ~kind;
+        port_1_n <= ~lane_port[b*2 +: 2];
+        tag_1_n <= ~lane_tag[b*8 +: 8];
+        access_1_n <= ~access;
         seen_1 <= fill_written;
-        body_1 <= (op == OP_COMPLETE) ? {18'd0, completion} : key;
+        body_1_n <= ~body;
       end
 
+      // stage 2 also serves the 2 MiB and 1 GiB compares, and holds a fill's
+      // key through its write at I+4 because nothing enters the lane behind it
       always @(posedge clk_2) begin
-        op_2 <= op_1;
-        port_2 <= port_1;
-        tag_2 <= tag_1;
-        access_2 <= access_1;
+        kind_2 <= ~kind_1_n;
+        port_2 <= ~port_1_n;
+        tag_2 <= ~tag_1_n;
+        access_2 <= ~access_1_n;
         seen_2 <= seen_1 | fill_written;
-        body_2 <= body_1;
+        body_2 <= ~body_1_n;
       end
 
       always @(posedge clk_3) begin
-        op_3 <= op_2;
-        port_3 <= port_2;
-        tag_3 <= tag_2;
-        access_3 <= access_2;
+        kind_3_n <= ~kind_2;
+        port_3_n <= ~port_2;
+        tag_3_n <= ~tag_2;
+        access_3_n <= ~access_2;
         seen_3 <= seen_2 | fill_written;
-        body_3 <= body_2;
+        body_3_n <= ~body_2;
       end
+
+      wire [1:0]  kind_3 = ~kind_3_n;
+      wire [1:0]  port_3 = ~port_3_n;
+      wire [7:0]  tag_3 = ~tag_3_n;
+      wire [1:0]  access_3 = ~access_3_n;
+      wire [67:0] body_3 = ~body_3_n;
+
+      assign probe_lookup[b] = valid_2 & (kind_2 == KIND_LOOKUP);
+      assign probe_key[b*70 +: 70] = {body_2[67:9], LANE, body_2[8:0]};
 
       // size merge and permission check, into I+4
 
-      wire        lookup = valid_3 & (op_3 == OP_LOOKUP);
-      wire        complete = valid_3 & (op_3 == OP_COMPLETE);
-      wire [17:0] vpn = body_3[17:0];
+      wire        lookup = valid_3 & (kind_3 == KIND_LOOKUP);
+      wire        complete = valid_3 & (kind_3 == KIND_COMPLETE);
+      wire [69:0] key_3 = {body_3[67:9], LANE, body_3[8:0]};
 
       wire hit_4k = bank_hit[b];
       wire hit_2m = array2m_hit[b];
@@ -204,8 +248,8 @@ module l2tlb_merge (
       wire any_hit = hit_4k | hit_2m | hit_1g;
 
       wire [39:0] ppn_4k = bank_ppn[b*40 +: 40];
-      wire [39:0] ppn_2m = {array2m_ppn[b*31 +: 31], vpn[8:0]};
-      wire [39:0] ppn_1g = {array1g_ppn[b*22 +: 22], vpn[17:0]};
+      wire [39:0] ppn_2m = {array2m_ppn[b*31 +: 31], key_3[8:0]};
+      wire [39:0] ppn_1g = {array1g_ppn[b*22 +: 22], key_3[17:0]};
       wire [3:0]  perm_4k = bank_perm[b*4 +: 4];
       wire [3:0]  perm_2m = array2m_perm[b*4 +: 4];
       wire [3:0]  perm_1g = array1g_perm[b*4 +: 4];
@@ -213,46 +257,47 @@ module l2tlb_merge (
       wire [3:0]  attr_2m = array2m_attr[b*4 +: 4];
       wire [3:0]  attr_1g = array1g_attr[b*4 +: 4];
 
-      wire allowed = (take_4k & permitted(access_3, perm_4k[2:0])) |
-                     (take_2m & permitted(access_3, perm_2m[2:0])) |
-                     (take_1g & permitted(access_3, perm_1g[2:0]));
-
       wire [39:0] hit_ppn = ({40{take_4k}} & ppn_4k) | ({40{take_2m}} & ppn_2m) | ({40{take_1g}} & ppn_1g);
       wire [3:0]  hit_perm = ({4{take_4k}} & perm_4k) | ({4{take_2m}} & perm_2m) | ({4{take_1g}} & perm_1g);
       wire [3:0]  hit_attr = ({4{take_4k}} & attr_4k) | ({4{take_2m}} & attr_2m) | ({4{take_1g}} & attr_1g);
+      wire        allowed = permitted(access_3, hit_perm[2:0]);
       wire [51:0] hit_fields = {~allowed, 1'b0, take_1g, take_2m, hit_attr, hit_perm, hit_ppn};
 
+      assign steer[b] = lookup | complete;
       assign respond[b] = complete | (lookup & any_hit);
       assign respond_port[b*2 +: 2] = port_3;
-      assign response[b*64 +: 64] = {4'd0, tag_3, complete ? body_3[51:0] : hit_fields};
+      assign response[b*60 +: 60] = {tag_3, complete ? body_3[51:0] : hit_fields};
 
       assign miss_valid[b] = lookup & ~any_hit;
-      assign miss_req[b*80 +: 80] = {tag_3, access_3, body_3};
+      assign miss_req[b*80 +: 80] = {tag_3, access_3, key_3};
       assign miss_port[b*2 +: 2] = port_3;
       assign miss_seen[b] = seen_3 | fill_written;
 
-      assign filling[b] = valid_3 & (op_3 == OP_FILL);
+      assign filling[b] = valid_3 & (kind_3 == KIND_FILL);
       assign busy[b] = lane_valid[b] | valid_1 | valid_2 | valid_3;
     end
   endgenerate
 
-  // crossbar to the ports, at most one lane per port by construction
+  // crossbar to the ports. a port has at most one lookup or completion in
+  // the lanes' last stage by construction, so the data is steered before the
+  // hits are known and only the push waits for them
 
   genvar p;
   generate
     for (p = 0; p < 4; p = p + 1) begin : g_port
       wire [3:0] select;
 
-      assign select[0] = respond[0] & (respond_port[1:0] == p);
-      assign select[1] = respond[1] & (respond_port[3:2] == p);
-      assign select[2] = respond[2] & (respond_port[5:4] == p);
-      assign select[3] = respond[3] & (respond_port[7:6] == p);
+      assign select[0] = steer[0] & (respond_port[1:0] == p);
+      assign select[1] = steer[1] & (respond_port[3:2] == p);
+      assign select[2] = steer[2] & (respond_port[5:4] == p);
+      assign select[3] = steer[3] & (respond_port[7:6] == p);
 
-      assign rsp_push[p] = |select;
-      assign rsp_push_data[p*64 +: 64] = ({64{select[0]}} & response[63:0]) |
-                                         ({64{select[1]}} & response[127:64]) |
-                                         ({64{select[2]}} & response[191:128]) |
-                                         ({64{select[3]}} & response[255:192]);
+      assign rsp_push[p] = |(select & respond);
+      assign rsp_push_data[p*64 +: 64] = {4'd0,
+                                          ({60{select[0]}} & response[59:0]) |
+                                          ({60{select[1]}} & response[119:60]) |
+                                          ({60{select[2]}} & response[179:120]) |
+                                          ({60{select[3]}} & response[239:180])};
     end
   endgenerate
 

@@ -84,38 +84,50 @@ module l2tlb_port (
 
   // response fifo, output register ahead of the store
 
+  // the reserved bits 63:60 are zero and are not stored
   reg         out_valid_q;
-  reg  [63:0] out_data_q;
-  reg  [63:0] store_read;
-  wire [64*STORE-1:0] store_data;
+  reg  [59:0] out_data_q;
+  reg  [59:0] out_data_next;
+  reg  [59:0] store_read;
+  wire [60*STORE-1:0] store_data;
   reg  [3:0]  read_ptr_q;
   reg  [3:0]  write_ptr_q;
-  reg  [3:0]  store_count_q;
   reg  [3:0]  count_q;
   reg  [3:0]  credits_q;
   reg         credit_ok_q;
   wire        out_clk;
   wire [STORE-1:0] store_clk;
 
+  // the occupancy counts the output register too, so the store is empty when
+  // the count equals out_valid_q
+  wire store_empty = count_q == {3'd0, out_valid_q};
+
+  // rsp_ready arrives late, so it only selects between next states that are
+  // formed without it
   wire pop = out_valid_q & rsp_ready;
-  wire out_free = ~out_valid_q | pop;
-  wire store_empty = store_count_q == 4'd0;
+  wire out_free = ~out_valid_q | rsp_ready;
+  wire out_load = out_free & (~store_empty | rsp_push);
   wire from_store = out_free & ~store_empty;
-  wire push_direct = rsp_push & out_free & store_empty;
-  wire push_store = rsp_push & ~push_direct;
-  wire out_load = from_store | push_direct;
+  wire push_store = rsp_push & ~(out_free & store_empty);
 
   wire [3:0] read_ptr_next = (read_ptr_q == STORE - 1) ? 4'd0 : read_ptr_q + 4'd1;
   wire [3:0] write_ptr_next = (write_ptr_q == STORE - 1) ? 4'd0 : write_ptr_q + 4'd1;
-  wire [3:0] credits_kept = credits_q - {3'd0, pop};
-  wire [3:0] credits_taken = credits_kept + 4'd1;
+  wire [3:0] count_up = count_q + 4'd1;
+  wire [3:0] count_down = count_q - 4'd1;
+  wire [3:0] count_held = rsp_push ? count_up : count_q;
+  wire [3:0] count_popped = rsp_push ? count_q : count_down;
+  wire [3:0] credits_up = credits_q + 4'd1;
+  wire [3:0] credits_down = credits_q - 4'd1;
+  wire [3:0] credits_held = head_pop ? credits_up : credits_q;
+  wire [3:0] credits_popped = head_pop ? credits_q : credits_down;
+  wire       credit_ok_held = head_pop ? (credits_q < DEPTH - 1) : (credits_q < DEPTH);
+  wire       credit_ok_popped = head_pop ? (credits_q < DEPTH) : (credits_down < DEPTH);
 
   always @(posedge clk) begin
     if (!reset_n_q) begin
       out_valid_q <= 1'b0;
       read_ptr_q <= 4'd0;
       write_ptr_q <= 4'd0;
-      store_count_q <= 4'd0;
       count_q <= 4'd0;
       credits_q <= 4'd0;
       credit_ok_q <= 1'b1;
@@ -125,11 +137,20 @@ module l2tlb_port (
         read_ptr_q <= read_ptr_next;
       if (push_store)
         write_ptr_q <= write_ptr_next;
-      store_count_q <= store_count_q + {3'd0, push_store} - {3'd0, from_store};
-      count_q <= count_q + {3'd0, rsp_push} - {3'd0, pop};
-      credits_q <= head_pop ? credits_taken : credits_kept;
-      credit_ok_q <= head_pop ? (credits_taken < DEPTH) : (credits_kept < DEPTH);
+      count_q <= pop ? count_popped : count_held;
+      credits_q <= pop ? credits_popped : credits_held;
+      credit_ok_q <= pop ? credit_ok_popped : credit_ok_held;
     end
+  end
+
+  // one-hot read of the store
+  integer k;
+
+  always @(*) begin
+    store_read = 60'd0;
+    for (k = 0; k < STORE; k = k + 1)
+      store_read = store_read | ({60{read_ptr_q == k[3:0]}} & store_data[k*60 +: 60]);
+    out_data_next = store_empty ? rsp_push_data[59:0] : store_read;
   end
 
   clock_gate u_out_gate (
@@ -139,39 +160,32 @@ module l2tlb_port (
     .gated_clk   (out_clk)
   );
 
-  integer k;
-
-  always @(*) begin
-    store_read = 64'd0;
-    for (k = 0; k < STORE; k = k + 1)
-      if (read_ptr_q == k[3:0])
-        store_read = store_data[k*64 +: 64];
-  end
-
   always @(posedge out_clk)
-    out_data_q <= from_store ? store_read : rsp_push_data;
+    out_data_q <= out_data_next;
 
+  // every push writes the entry at the write pointer, which only moves when
+  // the push stays in the store, so the entry gates do not wait for rsp_ready
   genvar i;
   generate
     for (i = 0; i < STORE; i = i + 1) begin : g_store
-      reg [63:0] entry_q;
+      reg [59:0] entry_q;
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (push_store & (write_ptr_q == i)),
+        .enable      (rsp_push & (write_ptr_q == i)),
         .test_enable (scan_en),
         .gated_clk   (store_clk[i])
       );
 
       always @(posedge store_clk[i])
-        entry_q <= rsp_push_data;
+        entry_q <= rsp_push_data[59:0];
 
-      assign store_data[i*64 +: 64] = entry_q;
+      assign store_data[i*60 +: 60] = entry_q;
     end
   endgenerate
 
   assign rsp_valid = out_valid_q;
-  assign rsp_data = out_data_q;
+  assign rsp_data = {4'd0, out_data_q};
   assign credit_ok = credit_ok_q;
   assign rsp_count = count_q;
   assign rsp_pop = pop;

@@ -29,14 +29,18 @@ endef
 
 openroad = DESIGN=$(1) $(3) openroad -threads $(THREADS) -no_init -no_splash -exit flow/$(2).tcl
 
-# one level: $(1) target prefix, $(2) design, $(3) RTL files, $(4) SDC files, $(5) views of hard blocks
+# one level: $(1) target prefix, $(2) design, $(3) RTL files, $(4) SDC files, $(5) views of hard
+# blocks, $(6) layouts of hard blocks
 define level
 $(1)-synth: build/$(2)/1_synth.v
 $(1)-floorplan: build/$(2)/2_floorplan.odb
 $(1)-scan: build/$(2)/3_scan.odb
 $(1)-pdn: build/$(2)/4_pdn.odb
 $(1)-place: build/$(2)/5_place.odb
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place
+$(1)-cts: build/$(2)/6_cts.odb
+$(1)-route: build/$(2)/7_route.odb
+$(1)-final: build/$(2)/8_final.odb
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-final
 
 build/$(2)/1_synth.hash: $(3) flow/synth.tcl flow/$(2).tcl FORCE
 	$$(call hash,$(3))
@@ -65,6 +69,28 @@ build/$(2)/5_place.hash: build/$(2)/4_pdn.odb flow/place.tcl flow/pins.tcl flow/
 build/$(2)/5_place.odb: build/$(2)/5_place.hash
 	$$(call run,$(2),5_place,$$(call openroad,$(2),place,QT_QPA_PLATFORM=offscreen))
 	@grep -E '^(worst slack|tns|cells|Design area)' build/$(2)/logs/5_place.log
+
+build/$(2)/6_cts.hash: build/$(2)/5_place.odb flow/cts.tcl $(4) flow/load.tcl flow/$(2).tcl $(5) FORCE
+	$$(call hash)
+build/$(2)/6_cts.odb: build/$(2)/6_cts.hash
+	$$(call run,$(2),6_cts,$$(call openroad,$(2),cts))
+	@grep -E '^(worst slack|tns|Design area|.* clock at )' build/$(2)/logs/6_cts.log
+
+build/$(2)/7_route.hash: build/$(2)/6_cts.odb flow/route.tcl $(4) flow/load.tcl flow/$(2).tcl $(5) FORCE
+	$$(call hash)
+build/$(2)/7_route.odb: build/$(2)/7_route.hash
+	$$(call run,$(2),7_route,$$(call openroad,$(2),route))
+	@grep -E '^(worst slack|tns|Design area)' build/$(2)/logs/7_route.log
+
+build/$(2)/8_final.hash: build/$(2)/7_route.odb flow/final.tcl flow/stream.py $(4) flow/load.tcl \
+    flow/$(2).tcl $(5) $(6) FORCE
+	$$(call hash)
+build/$(2)/8_final.odb: build/$(2)/8_final.hash
+	$$(call run,$(2),8_final,$$(call openroad,$(2),final,QT_QPA_PLATFORM=offscreen))
+	@grep -E '^(worst slack|tns|Design area)' build/$(2)/logs/8_final.log
+build/$(2)/8_final.gds build/$(2)/8_final.def build/$(2)/8_final.v build/$(2)/8_final.spef: \
+    build/$(2)/8_final.odb
+	@test -s $$@
 endef
 
 bank_rtl := $(call design_files,designs/l2tlb_bank.json)
@@ -74,17 +100,17 @@ top_sdc := constraints/l2tlb.func.sdc constraints/l2tlb.shift.sdc
 bank_views := build/l2tlb_bank/l2tlb_bank.lef build/l2tlb_bank/l2tlb_bank_SS.lib \
   build/l2tlb_bank/l2tlb_bank_TT.lib build/l2tlb_bank/l2tlb_bank_FF.lib build/l2tlb_bank/scan_chains.txt
 
-$(eval $(call level,bank,l2tlb_bank,$(bank_rtl),$(bank_sdc),))
-$(eval $(call level,top,l2tlb,$(top_rtl),$(top_sdc),$(bank_views)))
+$(eval $(call level,bank,l2tlb_bank,$(bank_rtl),$(bank_sdc),,))
+$(eval $(call level,top,l2tlb,$(top_rtl),$(top_sdc),$(bank_views),build/l2tlb_bank/8_final.gds))
 
-# the placed bank's abstract and timing views for the top, one corner a session
+# the routed bank's abstract and timing views for the top, one corner a session
 bank-views: $(bank_views)
 .PHONY: bank-views
 
 build/l2tlb_bank/scan_chains.txt: build/l2tlb_bank/5_place.odb
 	@test -s $@
-build/l2tlb_bank/views.hash: build/l2tlb_bank/5_place.odb flow/views.tcl $(bank_sdc) flow/load.tcl \
-    flow/l2tlb_bank.tcl FORCE
+build/l2tlb_bank/views.hash: build/l2tlb_bank/8_final.odb build/l2tlb_bank/8_final.spef flow/views.tcl \
+    $(bank_sdc) flow/load.tcl flow/l2tlb_bank.tcl FORCE
 	$(call hash)
 build/l2tlb_bank/l2tlb_bank.lef: build/l2tlb_bank/views.hash
 	$(call run,l2tlb_bank,views_SS,$(call openroad,l2tlb_bank,views,CORNER=SS))
@@ -92,6 +118,12 @@ build/l2tlb_bank/l2tlb_bank_SS.lib: build/l2tlb_bank/l2tlb_bank.lef
 	@test -s $@
 build/l2tlb_bank/l2tlb_bank_%.lib: build/l2tlb_bank/views.hash
 	$(call run,l2tlb_bank,views_$*,$(call openroad,l2tlb_bank,views,CORNER=$*))
+
+# every scan chain of the routed bank shifts a pattern through
+check-scan: build/l2tlb_bank/8_final.v
+	python3 scripts/scan_shift.py build/l2tlb_bank/8_final.v build/l2tlb_bank/scan_chains.txt \
+	  build/l2tlb_bank/scan --models sim/fakeram_256x128.v
+.PHONY: check-scan
 
 # CI: the bank through placement, held to its constraints and floorplan rules
 ci-flow: bank-place
@@ -127,7 +159,7 @@ ci:
 .PHONY: ci
 
 ci-bench:
-	signoff run signoff/l2tlb.toml --only lock,design,bench
+	signoff run signoff/l2tlb.toml --only lock,design,bench,mutants
 ci-ci-flow: ci-flow
 ci-early: early
 .PHONY: ci-bench ci-ci-flow ci-early

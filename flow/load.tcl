@@ -5,18 +5,28 @@ source flow/$design.tcl
 
 source $platform/liberty_suppressions.tcl
 
-# liberty at one corner; standard cells first, so that times are in ps
+# liberty at one corner, or at each corner that a stage lists in corners;
+# standard cells first, so that times are in ps
+if {![info exists corners]} {
+  set corners [list $corner]
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 set lib_dir $platform/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach lib $macro_libs {
-  read_liberty $lib
-}
-foreach block $hard_blocks {
-  read_liberty build/$block/${block}_$corner.lib
+foreach lib_corner $corners {
+  set corner_args [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz
+    read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_AO_${vt}_${lib_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_OA_${vt}_${lib_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
+  }
+  foreach lib $macro_libs {
+    read_liberty {*}$corner_args $lib
+  }
+  foreach block $hard_blocks {
+    read_liberty {*}$corner_args build/$block/${block}_$lib_corner.lib
+  }
 }

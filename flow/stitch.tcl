@@ -1,18 +1,45 @@
 set block [ord::get_db_block]
 
-# own flops in serpentine order over 10 um bands
+# own flops grouped by the clock net at their pin, the groups and the flops
+# in each in serpentine order over 10 um bands: the tree gives each clock
+# gate's flops their own branch, and a shift path from one branch to another
+# needs hold buffers for the skew between them
 set band [ord::microns_to_dbu 10.0]
-set flops {}
+proc serpentine_key {band x y} {
+  set row [expr {$y / $band}]
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+set groups [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
+  set clock [[$inst findITerm CLK] getNet]
+  set clock_name [expr {$clock eq "NULL" ? "" : [$clock getName]}]
   lassign [$inst getLocation] x y
-  set row [expr {$y / $band}]
-  lappend flops [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  dict lappend groups $clock_name [list {*}[serpentine_key $band $x $y] $inst $x $y]
 }
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
+set ordered {}
+dict for {clock_name members} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 3]
+    incr sum_y [lindex $member 4]
+  }
+  set count [llength $members]
+  set members [lsort -integer -index 1 $members]
+  set members [lsort -integer -index 0 $members]
+  lappend ordered [list {*}[serpentine_key $band [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $members]
+}
+set ordered [lsort -integer -index 1 $ordered]
+set ordered [lsort -integer -index 0 $ordered]
+set flops {}
+foreach group $ordered {
+  foreach member [lindex $group 2] {
+    lappend flops [lrange $member 0 2]
+  }
+}
 
 # the chains of hardened blocks, in instance name order, one to a chain
 set segments {}
@@ -61,6 +88,32 @@ proc output_net {block iterm name} {
   return $net
 }
 
+proc remove_dead_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    set next "NULL"
+    if {$driver ne ""} {
+      if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+        return
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 set first 0
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -91,22 +144,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr length $inner
   }
 
-  # the port's tie goes, and the chain's end drives it
+  # the chain's end drives the port, and the tie that did, with any buffer
+  # behind it, goes: a dead net that keeps the port's name would drive the
+  # port in the netlist
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-    foreach iterm [$old getITerms] {
-      set driver [$iterm getInst]
-      if {[string match TIE* [[$driver getMaster] getName]] && [llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy $driver
-      }
-    }
-    if {[llength [$old getITerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
-  }
+  remove_dead_driver $old
   lappend lengths $length
   puts "scan chain $chain: $length flops"
 }

@@ -65,8 +65,10 @@ set liberty_args {}
 foreach lib $liberty_files {
   lappend liberty_args -liberty $lib
 }
+# the mapper may give up 10% of the best delay for area recovery, and it
+# folds most flop output inverters into the logic
 abc -D $clock_period_ps -constr $constraints {*}$liberty_args {*}$dont_use_args \
-  -script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
+  -script "+strash;&get,-n;&dch;&nf,-R,10;&put;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
 
 splitnets
 opt_clean -purge

@@ -1,11 +1,12 @@
 source flow/load.tcl
-read_db $build/5_place.odb
-source $platform/setRC.tcl
+read_db $build/8_final.odb
+read_spef $build/8_final.spef
 
 # write_timing_model counts a port's driving cell into every arc, so the
 # views are written without the SDC's drivers
 rename set_driving_cell set_driving_cell_of_sdc
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
@@ -13,7 +14,6 @@ rename set_driving_cell_of_sdc set_driving_cell
 # the top times the scan ports through these views in both modes
 unset_case_analysis [get_ports scan_en]
 
-estimate_parasitics -placement
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib.tmp
 file rename -force $build/${design}_$corner.lib.tmp $build/${design}_$corner.lib
 

@@ -6,8 +6,8 @@ bank = "build/l2tlb_bank"
 
 [files]
 synth = "build/l2tlb/1_synth.v"
-odb = "build/l2tlb/6_final.odb"
-gds = "build/l2tlb/6_final.gds"
+odb = "build/l2tlb/8_final.odb"
+gds = "build/l2tlb/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -28,7 +28,7 @@ model = ["sim/fakeram_256x128.v"]
 [[macro]]
 name = "l2tlb_bank"
 lef = "$bank/l2tlb_bank.lef"
-gds = "$bank/6_final.gds"
+gds = "$bank/8_final.gds"
 lib = { slow = "$bank/l2tlb_bank_SS.lib", typical = "$bank/l2tlb_bank_TT.lib", fast = "$bank/l2tlb_bank_FF.lib" }
 
 [[inserted]]

@@ -3,8 +3,8 @@ design = "designs/l2tlb_bank.json"
 
 [files]
 synth = "build/l2tlb_bank/1_synth.v"
-odb = "build/l2tlb_bank/6_final.odb"
-gds = "build/l2tlb_bank/6_final.gds"
+odb = "build/l2tlb_bank/8_final.odb"
+gds = "build/l2tlb_bank/8_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,64 @@
+set corners {SS FF}
+source flow/load.tcl
+read_db $build/6_cts.odb
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}]
+set_dont_use $dont_use
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+unset_case_analysis [get_ports scan_en]
+
+# pin access crowds M2 and M3: keep more of them free than above
+set bottom_layer [lindex [split $signal_layers -] 0]
+set top_layer [lindex [split $signal_layers -] 1]
+set bottom_level [[[ord::get_db_tech] findLayer $bottom_layer] getRoutingLevel]
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+set adjustments {2 0.50 3 0.35}
+for {set level $bottom_level} {$level <= $top_level} {incr level} {
+  set adjustment [expr {[dict exists $adjustments $level] ? [dict get $adjustments $level] : 0.20}]
+  set_global_routing_layer_adjustment M$level $adjustment
+}
+
+# global routing, which stops on overflow
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/7_congestion.rpt -verbose
+
+# repair with the routed wires
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use
+# the margin covers the step from global-route estimates to extraction
+repair_timing -setup -setup_margin 10 -repair_tns 100
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair.rpt
+check_placement -verbose
+
+detailed_route -output_drc $build/reports/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "$violations routing violations left"
+}
+if {![design_is_routed]} {
+  error "some nets are not routed"
+}
+
+# fill, taps kept; each gap takes fill of its neighbours' flavour. Decaps
+# stay out, since added after routing their M1 can break spacing to wires.
+set fill {}
+foreach flavour {L R SL} {
+  lappend fill FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fill
+check_placement -verbose
+global_connect
+
+report_design_area
+write_db $build/7_route.odb.tmp
+file rename -force $build/7_route.odb.tmp $build/7_route.odb

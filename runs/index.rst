@@ -46,7 +46,27 @@ tree with ideal clocks. Figures that rest on the SRAMs' typical-only views
      - not run
      - 408.24 x 406.08 um die
 
+   * - r03-area-and-bank-route
+     - l2tlb
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 49,310 logic cells, 12,265 flops
+   * - r03-area-and-bank-route
+     - l2tlb_bank
+     - routed, final
+     - -13.8
+     - -13.8
+     - +2.4 (FF)
+     - 0
+     - 0 router violations
+     - 14,299 um2 (53%)
+
 Records:
 
 - `r01-first-synthesis.rst`
 - `r02-first-placement.rst`
+- `r03-area-and-bank-route.rst`

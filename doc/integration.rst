@@ -66,10 +66,11 @@ before the invalidation.
 Views
 -----
 
-``make`` builds the hand-off views into ``build/``: the routed GDS of both
-levels, the bank's abstract LEF and Liberty at SS, TT and FF, the flat
-netlist, SPEF and the SDC by mode. The bank's views are written from an SDC
-without driving cells, one corner per session.
+The bank's abstract LEF and its Liberty at SS, TT and FF are built by
+``make bank-views`` into ``build/l2tlb_bank/``, written from an SDC
+without driving cells, one corner per session, and the bank's GDS by
+``make bank-final``. The top's GDS, the flat netlist, SPEF and the
+hand-off SDC are not built yet.
 
 Power
 -----

@@ -39,7 +39,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=peak",
+      "+test=directed_a",
+      "+test=directed_b",
+      "+test=directed_c",
+      "+test=backlog",
+      "+test=config",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=stall +seed=3"
     ]
   },
   "spec": "doc/units.rst",

@@ -1,5 +1,5 @@
 set design $::env(DESIGN)
-set build build/$design
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$design"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 source flow/$design.tcl
 

@@ -242,9 +242,6 @@ module l2tlb_merge (
       wire hit_4k = bank_hit[b];
       wire hit_2m = array2m_hit[b];
       wire hit_1g = array1g_hit[b];
-      wire take_4k = hit_4k;
-      wire take_2m = ~hit_4k & hit_2m;
-      wire take_1g = ~hit_4k & ~hit_2m & hit_1g;
       wire any_hit = hit_4k | hit_2m | hit_1g;
 
       wire [39:0] ppn_4k = bank_ppn[b*40 +: 40];
@@ -257,11 +254,14 @@ module l2tlb_merge (
       wire [3:0]  attr_2m = array2m_attr[b*4 +: 4];
       wire [3:0]  attr_1g = array1g_attr[b*4 +: 4];
 
-      wire [39:0] hit_ppn = ({40{take_4k}} & ppn_4k) | ({40{take_2m}} & ppn_2m) | ({40{take_1g}} & ppn_1g);
-      wire [3:0]  hit_perm = ({4{take_4k}} & perm_4k) | ({4{take_2m}} & perm_2m) | ({4{take_1g}} & perm_1g);
-      wire [3:0]  hit_attr = ({4{take_4k}} & attr_4k) | ({4{take_2m}} & attr_2m) | ({4{take_1g}} & attr_1g);
+      // the hits arrive late on long wires, so each selects its array directly.
+      // the fields are don't-care without a hit, because nothing is pushed
+      wire [39:0] hit_ppn = hit_4k ? ppn_4k : (hit_2m ? ppn_2m : ppn_1g);
+      wire [3:0]  hit_perm = hit_4k ? perm_4k : (hit_2m ? perm_2m : perm_1g);
+      wire [3:0]  hit_attr = hit_4k ? attr_4k : (hit_2m ? attr_2m : attr_1g);
+      wire [1:0]  hit_size = hit_4k ? 2'd0 : (hit_2m ? 2'd1 : 2'd2);
       wire        allowed = permitted(access_3, hit_perm[2:0]);
-      wire [51:0] hit_fields = {~allowed, 1'b0, take_1g, take_2m, hit_attr, hit_perm, hit_ppn};
+      wire [51:0] hit_fields = {~allowed, 1'b0, hit_size, hit_attr, hit_perm, hit_ppn};
 
       assign steer[b] = lookup | complete;
       assign respond[b] = complete | (lookup & any_hit);

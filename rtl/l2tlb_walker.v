@@ -123,8 +123,11 @@ module l2tlb_walker (
     end
   end
 
+  // the buffer loads whenever it is empty, so the packet's valid bit, which
+  // arrives late through the bank feedthrough, enables none of its flops; a
+  // word loaded without valid is never used, since packet_full stays low
   always @(posedge clk) begin
-    if (packet_take)
+    if (packet_ready_q)
       packet <= walker_pkt_data;
   end
 

@@ -58,6 +58,11 @@ load_ff = 4.0
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+# the bench runs the whole top around the bank, with the top's SRAMs
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -8,6 +8,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 -include model/model.mk
+-include scripts/checks.mk
 
 # RTL files from a level's design description, else every file under rtl/
 design_files = $(or $(shell python3 -c 'import glob, json, sys; \
@@ -48,7 +49,7 @@ build/$(2)/1_synth.v: build/$(2)/1_synth.hash
 	$$(call run,$(2),1_synth,DESIGN=$(2) BUILD=build/$(2) RTL_FILES="$(3)" yosys -c flow/synth.tcl)
 
 build/$(2)/2_floorplan.hash: build/$(2)/1_synth.v flow/floorplan.tcl flow/floorplan_$(2).tcl flow/pins.tcl \
-    flow/load.tcl flow/$(2).tcl $(5) FORCE
+    flow/load.tcl flow/$(2).tcl $(filter %.lef,$(5)) FORCE
 	$$(call hash)
 build/$(2)/2_floorplan.odb: build/$(2)/2_floorplan.hash
 	$$(call run,$(2),2_floorplan,$$(call openroad,$(2),floorplan))
@@ -128,6 +129,8 @@ check-scan: build/l2tlb_bank/8_final.v
 # CI: the bank through placement, held to its constraints and floorplan rules
 ci-flow: bank-place
 	@$(MAKE) --no-print-directory check-floorplan LEVELS=l2tlb_bank
+	@$(MAKE) --no-print-directory check-reset
+	@$(MAKE) --no-print-directory check-selftest LEVELS=l2tlb_bank SELFTEST_ARGS=--without-scan
 .PHONY: ci-flow
 
 LEVELS ?= l2tlb_bank $(if $(wildcard build/l2tlb/5_place.odb),l2tlb)

@@ -33,10 +33,11 @@ set_input_delay {*}$outside -min 0 [get_ports issue_*]
 set_output_delay {*}$outside -max 750 [get_ports result_*]
 set_output_delay {*}$outside -min 0 [get_ports result_*]
 
-# feedthrough, 150 ps from feed_in to feed_out
-set_input_delay {*}$outside -max 400 [get_ports feed_in*]
+# feedthrough: the walker packet reaches feed_in by 550 ps, like the issue
+# bus, and gets 150 ps to feed_out plus the clock uncertainty
+set_input_delay {*}$outside -max 550 [get_ports feed_in*]
 set_input_delay {*}$outside -min 0 [get_ports feed_in*]
-set_output_delay {*}$outside -max 450 [get_ports feed_out*]
+set_output_delay {*}$outside -max 270 [get_ports feed_out*]
 set_output_delay {*}$outside -min 0 [get_ports feed_out*]
 
 # reset and scan

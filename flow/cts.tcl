@@ -26,17 +26,133 @@ foreach inst [$block getInsts] {
   }
 }
 
-# a row's gate drives its tree's root buffer over a long wire: a stronger gate
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+# gates drive their registers with no tree of their own: the tree builder
+# balances gated branches only coarsely, and a buffered branch under each
+# gate added about 100 ps of insertion. A gate with more registers than one
+# driver serves is cloned, one clone for each cluster of nearby registers.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set gate_sinks 16
+set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     $inst swapMaster $gate_master
+    lappend gates $inst
   }
 }
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set count [llength $sinks]
+  if {$count == 0} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $gate_sinks + 4 && $span <= [ord::microns_to_dbu 30]} {
+    continue
+  }
+
+  # k-means on the registers' places, with more clusters until each is small
+  set span_limit [ord::microns_to_dbu 30]
+  set clusters [expr {max(2, ($count + $gate_sinks - 1) / $gate_sinks)}]
+  while {1} {
+    set centres {}
+    for {set k 0} {$k < $clusters} {incr k} {
+      lappend centres [lrange [lindex $sinks [expr {$k * $count / $clusters}]] 1 2]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+      set groups [lrepeat $clusters {}]
+      foreach sink $sinks {
+        lassign $sink iterm x y
+        set best 0
+        set best_distance {}
+        set k 0
+        foreach centre $centres {
+          set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+          if {$best_distance eq {} || $distance < $best_distance} {
+            set best $k
+            set best_distance $distance
+          }
+          incr k
+        }
+        lset groups $best [concat [lindex $groups $best] [list $sink]]
+      }
+      set centres {}
+      foreach group $groups {
+        if {[llength $group] == 0} {
+          lappend centres {0 0}
+          continue
+        }
+        set xs [lmap sink $group {lindex $sink 1}]
+        set ys [lmap sink $group {lindex $sink 2}]
+        lappend centres [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+          [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+      }
+    }
+    set groups [lsearch -all -inline -not $groups {}]
+    set worst 0
+    set largest 0
+    foreach group $groups {
+      set xs [lmap sink $group {lindex $sink 1}]
+      set ys [lmap sink $group {lindex $sink 2}]
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set worst [expr {max($worst, $span)}]
+      set largest [expr {max($largest, [llength $group])}]
+    }
+    if {($worst <= $span_limit && $largest <= $gate_sinks + 4) || $clusters >= $count / 4} {
+      break
+    }
+    incr clusters
+  }
+
+  # the first group stays on the gate, each other gets a clone; each at its group's centre
+  set base [string map {\\ {} [ _ ] _ . _} [$gate getName]]
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set xs [lmap sink $group {lindex $sink 1}]
+      set ys [lmap sink $group {lindex $sink 2}]
+      $gate setLocation [expr {round([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {round([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      incr index
+      continue
+    }
+    set clone [odb::dbInst_create $block $gate_master ${base}_clone$index]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${base}_clone${index}_clk]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+  puts "gate [$gate getName]: $count registers in [llength $groups] clusters"
+}
+global_connect
 detailed_placement
 
+# the tree reaches the gates and the free registers only
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 80 \
+clock_tree_synthesis -clk_nets clk -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+  -balance_levels \
   -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 

@@ -11,7 +11,7 @@ set hard_blocks {l2tlb_bank}
 # block and SRAM origins on a 2.16 um grid keep their M4 pins on the tracks
 set core_margin 2.16
 set spine_width 110.16
-set channel_height 12.96
+set channel_height 10.80
 set bank_width 146.88
 set bank_height 194.40
 set core_width [expr {2 * $bank_width + $spine_width}]
@@ -25,9 +25,9 @@ set macro_halo 1.08
 set pin_plan {
   top 154 254 {core0_* core1_*}
   bottom 154 254 {core2_* core3_*}
-  right 197 209 {walker_req_* walker_pkt_ready}
-  right 217 258 {walker_pkt_valid walker_pkt_data*}
-  left 197 209 {clk rst_n scan_*}
+  right 197 207 {walker_req_* walker_pkt_ready}
+  right 215 256 {walker_pkt_valid walker_pkt_data*}
+  left 197 207 {clk rst_n scan_*}
 }
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}

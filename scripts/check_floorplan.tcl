@@ -12,8 +12,8 @@ set failures 0
 
 # the plan's rules for each level
 set rules {
-  l2tlb_bank {signal_layers 6 supply_layers 6 chains 4 utilization {50.0 54.0}}
-  l2tlb {signal_layers 7 supply_layers 9 chains 20 aspect 1.2 spine 110.0}
+  l2tlb_bank {signal_layers 6 supply_layers 6 chains 4 utilization {50.0 54.0} slvt 28.0}
+  l2tlb {signal_layers 7 supply_layers 9 chains 20 aspect 1.2 spine 110.0 channel 12.0 slvt 28.0}
 }
 set rule [dict get $rules $design]
 
@@ -100,18 +100,28 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 puts "check $design on $database"
 
-# outline
+# outline; fill and decap cells (CORE SPACER) count neither in the area nor
+# in the SLVT share, and taps (CORE WELLTAP) count in the area only
 set macros {}
 set cell_area 0
 set macro_area 0
+set cell_count 0
+set slvt_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set type [$master getType]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } else {
+  } elseif {$type ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
+    if {$type ne "CORE_WELLTAP" && ![string match ENDCAP* $type]} {
+      incr cell_count
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_count
+      }
+    }
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -122,15 +132,21 @@ set outline [format "%.2f x %.2f um" $die_width $die_height]
 if {$design eq "l2tlb_bank"} {
   lassign [dict get $rule utilization] low high
   item [expr {$utilization >= $low && $utilization <= $high}] utilization \
-    [format "%.1f%% of the core, %.0f to %.0f" $utilization $low $high]
+    [format "%.1f%% of the core (cells, taps and macros), %.0f to %.0f" $utilization $low $high]
   set height [um [$core dy]]
   item [expr {abs($height - 2 * 84.0 - 22.0) < 0.5}] outline \
     [format "%s, core %.2f um high: two SRAM rows and the band" $outline $height]
 } else {
-  puts [format "INFO utilization         %.1f%% of the core" $utilization]
+  puts [format "INFO utilization         %.1f%% of the core (cells, taps and macros)" $utilization]
   item [expr {$aspect <= [dict get $rule aspect]}] aspect_ratio \
     [format "%.2f (%s), at most %.1f" $aspect $outline [dict get $rule aspect]]
 }
+
+set slvt_limit [dict get $rule slvt]
+set slvt_share [expr {$cell_count ? 100.0 * $slvt_count / $cell_count : 0.0}]
+item [expr {$cell_count > 0 && $slvt_share <= $slvt_limit}] slvt_share \
+  [format "%.1f%% (%d of %d cells, taps and fill not counted), at most %.0f%%" \
+    $slvt_share $slvt_count $cell_count $slvt_limit]
 
 # macros
 set sram_halo 1.0
@@ -167,6 +183,13 @@ if {$design eq "l2tlb_bank"} {
   }
 } else {
   set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  set banks {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "l2tlb_bank"} {
+      lappend banks $inst
+    }
+  }
+  item [expr {[llength $banks] == 4}] banks "[llength $banks] of l2tlb_bank, 4 expected"
   foreach inst $macros {
     set box [$inst getBBox]
     set west [expr {([$box xMin] + [$box xMax]) / 2 < $centre}]
@@ -180,6 +203,27 @@ if {$design eq "l2tlb_bank"} {
       item [expr {$side eq ($west ? "east" : "west")}] sram_pins \
         "[$inst getName] pins $side, toward the spine's centre line"
     }
+  }
+
+  # the plain channel between the north and the south bank of each side
+  set channel_limit [dict get $rule channel]
+  foreach side {west east} {
+    set stack {}
+    foreach inst $banks {
+      lassign [outline_of $inst] x0 y0 x1 y1
+      if {(($x0 + $x1) / 2 < $centre) == ($side eq "west")} {
+        lappend stack [list $y0 $y1 [$inst getName]]
+      }
+    }
+    if {[llength $stack] != 2} {
+      item 0 channel "$side: [llength $stack] banks, 2 expected"
+      continue
+    }
+    lassign [lsort -integer -index 0 $stack] south north
+    set width [um [expr {[lindex $north 0] - [lindex $south 1]}]]
+    item [expr {$width > 0 && $width <= $channel_limit}] channel \
+      [format "%s: %.2f um between %s and %s, at most %.1f" $side $width [lindex $south 2] \
+        [lindex $north 2] $channel_limit]
   }
 }
 

@@ -120,6 +120,22 @@ build/l2tlb_bank/l2tlb_bank_SS.lib: build/l2tlb_bank/l2tlb_bank.lef
 build/l2tlb_bank/l2tlb_bank_%.lib: build/l2tlb_bank/views.hash
 	$(call run,l2tlb_bank,views_$*,$(call openroad,l2tlb_bank,views,CORNER=$*))
 
+# run-time copies of the SRAM views without internal power, for sign-off's
+# power, which adds a fixed figure for each SRAM
+macro_libs := build/libs/fakeram_256x128.lib build/libs/fakeram7_64x256.lib
+macro-libs: $(macro_libs)
+.PHONY: macro-libs
+build/libs/%.lib: scripts/macro_lib.py
+	python3 scripts/macro_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
+# the top's bump sites as sign-off's supply sources, from its power grid
+power-sources: build/l2tlb/4_pdn.odb
+	POWER_DB=$< POWER_SOURCES=signoff/l2tlb.power.toml openroad -no_init -no_splash -exit scripts/power_sources.tcl
+check-power-sources: build/l2tlb/4_pdn.odb
+	POWER_DB=$< POWER_SOURCES=build/l2tlb/power_sources.toml openroad -no_init -no_splash -exit scripts/power_sources.tcl
+	diff -u signoff/l2tlb.power.toml build/l2tlb/power_sources.toml
+.PHONY: power-sources check-power-sources
+
 # every scan chain of the routed bank shifts a pattern through
 check-scan: build/l2tlb_bank/8_final.v
 	python3 scripts/scan_shift.py build/l2tlb_bank/8_final.v build/l2tlb_bank/scan_chains.txt \
@@ -145,7 +161,7 @@ check-floorplan:
 # constraints and taps of each level before routing: the bank placed, the top
 # synthesized (TOP_EARLY=build/l2tlb/5_place.odb after make top-place)
 TOP_EARLY ?= build/l2tlb/1_synth.v
-early: bank-place $(TOP_EARLY)
+early: bank-place $(TOP_EARLY) macro-libs
 	signoff run signoff/l2tlb_bank.toml --early build/l2tlb_bank/5_place.odb
 	signoff run signoff/l2tlb.toml --early $(TOP_EARLY)
 .PHONY: early
@@ -161,7 +177,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 .PHONY: ci
 
-ci-bench:
+ci-bench: macro-libs
 	signoff run signoff/l2tlb.toml --only lock,design,bench,mutants
 ci-ci-flow: ci-flow
 ci-early: early

@@ -37,7 +37,7 @@ set pdn_pin_layer M9
 set pdn_upper_straps {
   M7 0.544 0.096 10.8 2.0 M6 0.078
   M8 1.6 0.4 21.6 4.0 M7 {}
-  M9 1.6 0.4 21.6 4.0 M8 0.114
+  M9 1.6 0.4 25.0 21.04 M8 0.114
 }
 
 # placement and routing

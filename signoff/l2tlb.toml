@@ -1,4 +1,4 @@
-include = "signoff/l2tlb.limits.toml"
+include = ["signoff/l2tlb.limits.toml", "signoff/l2tlb.power.toml"]
 design = "design.json"
 
 [vars]
@@ -20,10 +20,14 @@ sdc = ["constraints/l2tlb.shift.sdc"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
+# a run-time copy of the typical view without internal power: sign-off adds 1.5 mW for each SRAM
+lib = { slow = "build/libs/fakeram7_64x256.lib", typical = "build/libs/fakeram7_64x256.lib", fast = "build/libs/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
+# a run-time copy of the typical view without internal power: sign-off adds 1.5 mW for each SRAM
+lib = { slow = "build/libs/fakeram_256x128.lib", typical = "build/libs/fakeram_256x128.lib", fast = "build/libs/fakeram_256x128.lib" }
 
 [[macro]]
 name = "l2tlb_bank"

@@ -57,11 +57,15 @@ load_ff = 4.0
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
+# a run-time copy of the typical view without internal power: sign-off adds 1.5 mW for each SRAM
+lib = { slow = "build/libs/fakeram_256x128.lib", typical = "build/libs/fakeram_256x128.lib", fast = "build/libs/fakeram_256x128.lib" }
 
 # the bench runs the whole top around the bank, with the top's SRAMs
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
+# a run-time copy of the typical view without internal power: sign-off adds 1.5 mW for each SRAM
+lib = { slow = "build/libs/fakeram7_64x256.lib", typical = "build/libs/fakeram7_64x256.lib", fast = "build/libs/fakeram7_64x256.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

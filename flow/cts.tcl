@@ -13,7 +13,7 @@ set_dont_use $dont_use
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 read_sdc constraints/$design.func.sdc
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 # the tree builder gives macros a tree of their own, which clocks them well
 # before the flops: take the SRAMs off the clock for now
@@ -149,16 +149,119 @@ foreach gate $gates {
 global_connect
 detailed_placement
 
+# top: a trunk from the west pin to a root in the spine, halfway between
+# the banks' clock pins, an H from the root to the four pins, and the top's
+# own tree; chains of delay buffers ahead of the H or of the top's tree
+# balance the banks' registers against the top's
+set tree_net clk
+if {[llength $hard_blocks]} {
+  set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set station_distance [ord::microns_to_dbu 90]
+  set clock_buffers {}
+  proc add_buffer {name master x y input} {
+    global clock_buffers
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    lappend clock_buffers $buffer
+    return $buffer
+  }
+
+  # buffers about every 90 um along a path of corners; returns the last net
+  proc add_stations {name master points input} {
+    global station_distance
+    set length 0
+    set segments {}
+    for {set index 0} {$index + 3 < [llength $points]} {incr index 2} {
+      lassign [lrange $points $index [expr {$index + 3}]] x0 y0 x1 y1
+      set segment [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      lappend segments [list $x0 $y0 $x1 $y1 $segment]
+      set length [expr {$length + $segment}]
+    }
+    set stations [expr {max(1, int(ceil(double($length) / $station_distance)))}]
+    for {set station 1} {$station <= $stations} {incr station} {
+      set along [expr {double($length) * $station / $stations}]
+      foreach segment $segments {
+        lassign $segment x0 y0 x1 y1 size
+        if {$along <= $size || $segment eq [lindex $segments end]} {
+          set fraction [expr {$size > 0 ? min(1.0, $along / $size) : 1.0}]
+          set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+          set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+          break
+        }
+        set along [expr {$along - $size}]
+      }
+      set buffer [add_buffer ${name}_$station $master $x $y $input]
+      set input [[$buffer findITerm Y] getNet]
+    }
+    return $input
+  }
+
+  set clock_net [$block findNet clk]
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set pin_x [$port_box xMax]
+  set pin_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set root_x [ord::microns_to_dbu [expr {$core_margin + $bank_width + $spine_width / 2}]]
+
+  # the top's sinks and the banks' pins leave the port's net
+  set sinks {}
+  set bank_pins {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getName] in $hard_blocks} {
+      lappend bank_pins $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm [concat $sinks $bank_pins] {
+    $iterm disconnect
+  }
+  set pin_ys [lmap iterm $bank_pins {lindex [$iterm getAvgXY] 2}]
+  set root_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+
+  # trunk along the channel, then down the spine's centre line to the root
+  set root_net [add_stations clock_trunk $trunk_master [list $pin_x $pin_y $root_x $pin_y $root_x $root_y] $clock_net]
+  set offset [ord::microns_to_dbu 3]
+  set banks_buffer [add_buffer clock_banks $trunk_master [expr {$root_x - $offset}] $root_y $root_net]
+  set banks_net [[$banks_buffer findITerm Y] getNet]
+  foreach iterm $bank_pins {
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x < $root_x ? $x + [ord::microns_to_dbu 4] : $x - [ord::microns_to_dbu 4]}]
+    set name clock_[[$iterm getInst] getName]
+    set net [add_stations $name $trunk_master [list $root_x $root_y $root_x $y $x $y] $banks_net]
+    $iterm connect $net
+  }
+  set top_buffer [add_buffer clock_top $trunk_master [expr {$root_x + $offset}] $root_y $root_net]
+  set tree_net [[$top_buffer findITerm Y] getNet]
+  foreach iterm $sinks {
+    $iterm connect $tree_net
+  }
+  set tree_net [$tree_net getName]
+  global_connect
+  detailed_placement
+  foreach buffer $clock_buffers {
+    $buffer setPlacementStatus FIRM
+  }
+}
+
 # the tree reaches the gates and the free registers only
 repair_clock_inverters
-clock_tree_synthesis -clk_nets clk -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+clock_tree_synthesis -clk_nets $tree_net -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
   -balance_levels \
   -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 estimate_parasitics -placement
 
 proc arrival_ps {iterm scene} {
@@ -168,13 +271,60 @@ proc arrival_ps {iterm scene} {
   return [expr {[dict get $times clk $scene] * 1e12}]
 }
 
+# top: the banks' registers sit a bank's own insertion behind its clock pin,
+# the middle of its view's clock tree path; delay buffers ahead of the later
+# side bring the top's registers and the banks' together
+if {[llength $hard_blocks]} {
+  set lib_text [read [open build/[lindex $hard_blocks 0]/[lindex $hard_blocks 0]_SS.lib]]
+  set paths {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $lib_text -> value]} {
+      error "no ${kind}_clock_tree_path in the bank's view"
+    }
+    lappend paths $value
+  }
+  set bank_insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set delays 0
+  while {1} {
+    set bank_arrivals [lmap iterm $bank_pins {arrival_ps $iterm SS}]
+    set bank_registers [expr {([tcl::mathfunc::min {*}$bank_arrivals] + [tcl::mathfunc::max {*}$bank_arrivals]) / 2 + $bank_insertion}]
+    set top_registers [mean_clock_arrival clk SS]
+    puts [format "bank pins %s ps, bank registers about %.1f ps, top registers %.1f ps, %d delay buffers" \
+      [join [lmap value $bank_arrivals {format %.1f $value}] " "] $bank_registers $top_registers $delays]
+    if {abs($top_registers - $bank_registers) <= 10 || $delays >= 20} {
+      break
+    }
+    incr delays
+    set later [expr {$top_registers < $bank_registers ? $top_buffer : $banks_buffer}]
+    set input [$later findITerm A]
+    set source [$input getNet]
+    $input disconnect
+    lassign [$later getLocation] x y
+    set delay [add_buffer clock_delay_$delays $delay_master $x [expr {$y + [ord::microns_to_dbu 1.08] * $delays}] $source]
+    $input connect [[$delay findITerm Y] getNet]
+    detailed_placement
+    $delay setPlacementStatus FIRM
+    estimate_parasitics -placement
+  }
+}
+
 # the nets of the tree ahead of the clock gates
 set free_nets {}
 set nets [list [$block findNet clk]]
 while {[llength $nets]} {
   set next {}
   foreach net $nets {
-    lappend free_nets $net
+    set to_block 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] in $hard_blocks} {
+        set to_block 1
+      }
+    }
+    if {!$to_block} {
+      lappend free_nets $net
+    }
     foreach iterm [$net getITerms] {
       set name [[[$iterm getInst] getMaster] getName]
       if {[$iterm getIoType] ne "INPUT" || ![string match BUF* $name]} {

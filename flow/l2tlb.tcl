@@ -45,6 +45,9 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
 
+# the scan enable spans the die and gets the shift mode's 10 cycles in the flow
+set scan_enable_cycles 10
+
 # scan: 16 chains through the banks' chains, 4 of top flops only
 set scan_chains 20
 set scan_skip {*u_reset_sync.*}

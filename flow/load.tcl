@@ -30,3 +30,14 @@ foreach lib_corner $corners {
     read_liberty {*}$corner_args build/$block/${block}_$lib_corner.lib
   }
 }
+
+# the flow times the scan enable too, so that shift paths get hold repair;
+# where a level sets scan_enable_cycles, its paths get the shift mode's
+# period, since functional operation holds the enable low
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  if {[info exists ::scan_enable_cycles]} {
+    set_multicycle_path -setup $::scan_enable_cycles -from [get_ports scan_en]
+    set_multicycle_path -hold [expr {$::scan_enable_cycles - 1}] -from [get_ports scan_en]
+  }
+}

@@ -21,7 +21,7 @@ if {![check_setup -verbose]} {
 }
 
 # the flow leaves scan_en free, so that shift paths are repaired too
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 # wirelength placement, pins at their cells, then the chains
 global_placement -skip_io -density $place_density

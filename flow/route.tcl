@@ -10,7 +10,7 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 # pin access crowds M2 and M3: keep more of them free than above
 set bottom_layer [lindex [split $signal_layers -] 0]

@@ -14,18 +14,19 @@ sdc = ["constraints/l2tlb_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/l2tlb_bank.shift.sdc"]
 
-# feedthrough, 150 ps from the outer edge to the interface edge
+# feedthrough: the walker packet arrives by 550 ps, like the issue bus, and
+# has 150 ps from the outer edge to the interface edge
 [[timing.port]]
 name = "feed_in*"
 modes = ["func"]
-input_ns = [0.0, 0.40]
+input_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "feed_out*"
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.27]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run that decided something, at both levels, in the order made.
-Timing is at SS in ``func`` with OCV and uncertainty, before the clock
-tree with ideal clocks. Figures that rest on the SRAMs' typical-only views
+Timing is at SS in ``func`` with OCV and uncertainty: with ideal clocks
+up to placement, with the built tree and extracted parasitics after
+routing. Figures that rest on the SRAMs' typical-only views
 (derated 10%) are estimates.
 
 .. list-table::
@@ -45,7 +46,6 @@ tree with ideal clocks. Figures that rest on the SRAMs' typical-only views
      - not run
      - not run
      - 408.24 x 406.08 um die
-
    * - r03-area-and-bank-route
      - l2tlb
      - synthesis
@@ -64,9 +64,19 @@ tree with ideal clocks. Figures that rest on the SRAMs' typical-only views
      - 0
      - 0 router violations
      - 14,299 um2 (53%)
+   * - r04-bank-clock-gates
+     - l2tlb_bank
+     - sign-off
+     - +6.1
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router violations, drc passed
+     - 51.8%
 
 Records:
 
 - `r01-first-synthesis.rst`
 - `r02-first-placement.rst`
 - `r03-area-and-bank-route.rst`
+- `r04-bank-clock-gates.rst`

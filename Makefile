@@ -9,6 +9,7 @@ SHELL := /bin/bash
 
 -include model/model.mk
 -include scripts/checks.mk
+-include scripts/flat.mk
 
 # RTL files from a level's design description, else every file under rtl/
 design_files = $(or $(shell python3 -c 'import glob, json, sys; \

@@ -28,6 +28,31 @@ global_placement -skip_io -density $place_density
 source flow/pins.tcl
 source flow/stitch.tcl
 
+# a port wired only to an adjacent pin of a hardened block, such as the
+# walker packet into the bank's feedthrough, stays unbuffered: the block
+# buffers it at its edge, and a buffer that the placer puts in a channel
+# doubles the wire
+set block [ord::get_db_block]
+set adjacent [ord::microns_to_dbu 10]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set to_block 1
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+    if {[[[$iterm getInst] getMaster] getName] ni $hard_blocks || $distance > $adjacent} {
+      set to_block 0
+    }
+  }
+  if {$to_block} {
+    $net setDoNotTouch 1
+  }
+}
+
 # every other port buffered at its pin, then timing-driven placement
 buffer_ports -inputs -outputs
 global_placement -timing_driven -density $place_density

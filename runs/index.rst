@@ -73,6 +73,15 @@ routing. Figures that rest on the SRAMs' typical-only views
      - 0
      - 0 router violations, drc passed
      - 51.8%
+   * - r05-top-clock-and-first-route
+     - l2tlb
+     - clock tree; global route failed
+     - -9.8
+     - -158
+     - -108 (FF)
+     - 14,311
+     - not run
+     - 408.24 x 403.92 um die
 
 Records:
 
@@ -80,3 +89,4 @@ Records:
 - `r02-first-placement.rst`
 - `r03-area-and-bank-route.rst`
 - `r04-bank-clock-gates.rst`
+- `r05-top-clock-and-first-route.rst`

@@ -80,7 +80,12 @@ First review
      - medium
      - SRAM clock pins balanced with the flops; insertion 280 ps to the
        bank pins and 250 ps inside; skew 40 + 40 ps with 20 ps kept.
-     - not run yet: needs the clock trees
+     - runs/r04 and r05: bank latency 204 ps mean at SS, skew 48.6 ps
+       (over the 40 ps budget, a listed miss); SRAM hold at least 6.3 ps
+       at FF in the bank alone; bank clock pins at 269 to 270 ps, top
+       registers balanced to the banks' within 10 ps at the tree stage,
+       but spread from 414 to 631 ps (insertion and skew misses, open);
+       flat report not yet run on a routed top
    * - DR-9
      - The bank's middle band could not hold the valid and LRU arrays.
      - medium
@@ -92,14 +97,19 @@ First review
      - medium
      - The inbound packet passes through the feedthrough of ``u_bank1``;
        only the request bus and ``walker_pkt_ready`` use the east channel.
-     - top pin placement (runs/); flat timing of the feedthrough not run
-       yet
+     - top pin placement (runs/r02, r05); the feedthrough takes 134 ps of
+       its 150 ps in the routed bank (r04); the first top global route
+       failed on buffers added to these ports (r05, fixed); flat timing of
+       the whole path not yet run on a routed top
    * - DR-11
      - The IR-drop case counted each SRAM at about 4.3 mW.
      - medium
      - Sign-off reads SRAM Liberty copies without internal power and adds
        1.5 mW for each SRAM.
-     - not run yet: needs the routed layout
+     - bank sign-off (runs/r04): run-time SRAM views without internal
+       power (scripts/macro_lib.py), 15.7 mW and 0.43% static drop; the
+       top's bump sites feed its IR analysis (signoff/l2tlb.power.toml),
+       not yet run on a routed top
 
 Second review
 -------------

@@ -11,38 +11,50 @@ each) and four 64x256 SRAMs, 36 macros in all.
 ![placed top level](runs/l2tlb_place.png)
 
 **Status: not signed off.** The RTL, bench and protocol models are in
-place and pass; the bank is routed, the top is placed. The top's clock
-tree and routing, and sign-off of both levels, are open. Figures below
-come from commit 9572364 and the runs named; the bank's timing rests on
-the SRAMs' typical-only views, derated 10%, so it is an estimate.
+place and pass. The bank is routed and passes sign-off's timing, layout,
+power and function checks (runs/r04). The top is placed with its clock
+tree; its first global route failed on congestion at the walker packet
+ports, which is fixed in the flow and being run again (runs/r05). Routing,
+GDS and sign-off of the top, and flat timing on the routed top, are open.
+Figures below come from commit fad3780 and the runs named. Timing through
+the SRAMs rests on their typical-only views, derated 10%, so it is an
+estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained lookups a cycle (workload) | at least 2.4 | 2.62 | sign-off bench, run `test=workload` |
 | Peak lookups a cycle | at least 4.0 | 4.0 | sign-off bench, run `test=peak` |
 | Hit latency | at most 6 cycles | 5 | sign-off bench, every run |
-| Bench runs passing | 12 of 12 | 12 of 12 | sign-off bench |
-| Mutants caught | 85% of all, 70% in control | 30 of 30, 20 of 20 | sign-off mutants |
+| Bench runs passing | 12 of 12 | 12 of 12, also on the bank's synthesized and final netlists | sign-off bench, bank gatesim (r04) |
+| Mutants caught, top | 85% of all, 70% in control | 30 of 30, 20 of 20 | sign-off mutants |
+| Mutants caught, bank | 85% of all, 70% in control | 26 of 30, 16 of 20 | bank sign-off (r04) |
+| Coverage, bank | 90% of lines and branches | 100% lines, 92.9% branches | bank sign-off (r04) |
+| Coverage, top | 90% of lines and branches | not yet measured in sign-off | |
 | Protocol models | no error | no error in 8 runs | `make model` |
 | Top logic cells | at most 51,000 | 49,310 | runs/r03 |
-| Top flops (20 chains of 1,500) | at most 12,688 | 12,265 | runs/r03 |
-| Bank utilization | 52% | 53% routed | runs/r03 |
-| Bank WNS, SS, `func` | 0 | -13.8 ps routed | runs/r03 |
-| Bank hold, FF | 0 | +2.4 ps routed | runs/r03 |
-| Bank router violations | 0 | 0 | runs/r03 |
-| Bank clock skew | 40 ps budget | 123 ps | runs/r03 |
-| Top placed WNS, SS, `func` | within 50 ps at placement | -32.2 ps (r01 netlist) | runs/r02 |
-| Top aspect ratio | at most 1.2 | 1.01 | runs/r02 |
-| SLVT share | at most 28% each level | bank 1.4%, top 0.4% | runs/r02, r03 |
-| Clock insertion | at most 600 ps | bank 218 to 341 ps; top not built | runs/r03 |
-| Static IR drop | 1% bank, 2% top | not run | |
-| Flat timing, DRC, LVS | pass | not run | |
+| Top flops (20 chains of 1,500) | at most 12,688 | 12,263; chains of 1,478 to 1,479 | runs/r05 |
+| Bank utilization | 52% | 51.8% routed | runs/r04 |
+| Bank setup WNS, SS, `func` | 0 | +6.1 ps | runs/r04 (sign-off) |
+| Bank hold WNS, FF | 0 | +4.8 ps | runs/r04 (sign-off) |
+| Bank clock latency, skew | 250 ps, 40 ps budget | 204 ps mean, 48.6 ps | runs/r04 (sign-off) |
+| Bank DRC, LVS, router violations | pass, 0 | pass, 0 | runs/r04 (sign-off) |
+| Bank static IR drop | at most 1% | 0.43% | runs/r04 (sign-off) |
+| Bank power | | 15.7 mW at TT, SRAMs at 1.5 mW each (estimate) | runs/r04 (sign-off) |
+| Top placed WNS, SS, `func` | within 50 ps at placement | -0.4 ps | runs/r05 |
+| Bank clock pin latency | at most 280 ps, within 20 ps | 269 to 270 ps | runs/r05 (flow, estimated) |
+| Top register clock arrival | at most 600 ps, skew 100 ps | 414 to 631 ps | runs/r05 (flow, estimated) |
+| Top aspect ratio, channel | at most 1.2, at most 12 um | 1.01, 10.80 um | `make check-floorplan` (r05) |
+| SLVT share | at most 28% each level | bank 2.0%, top 0.2% | `make check-floorplan` |
+| Static IR drop, top | at most 2% | not run | |
+| Flat timing, top DRC and LVS | pass | not run | |
 
 Closed: specification, RTL at full size (WAYS = 8), bench, mutants,
-protocol models, first synthesis and placement of both levels, bank
-routing. Open (with figures in `signoff/pending`): bank setup and clock
-skew, the top's clock tree, routing and GDS, sign-off at both levels, flat
-timing, IR drop, coverage and RTL freeze.
+protocol models, the bank through sign-off (record row aside), the top's
+placement and clock tree to the plan, scan chains at both levels, the
+project's own checks with their bad-input self-tests. Open (with figures
+in `signoff/pending`): the top's routing, GDS and sign-off, flat timing,
+the top's register clock spread, top coverage in sign-off, and RTL
+freeze, which waits for the top's routed results.
 
 ## Using it
 
@@ -53,11 +65,16 @@ ASAP7 kit with ORFS in `$FLOW_HOME`. Rumur is needed only for `make model`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | sign-off's lock, design, bench and mutant checks, the bank through placement with the floorplan check, and `signoff --early` on both levels |
+| `make ci` | sign-off's lock, design, bench and mutant checks; the bank through placement with the floorplan check, the four-state reset simulation and the checks' self-tests; `signoff --early` on both levels |
 | `make bank-place`, `make top-place` | a level through placement; also `-synth`, `-floorplan`, `-scan`, `-pdn` |
-| `make bank-final` | the bank through clock tree, routing, final database and GDS |
-| `make bank-views` | the placed bank's abstract LEF and Liberty for the top |
-| `make check-floorplan` | the project's floorplan and scan check |
+| `make bank-final`, `make top-final` | a level through clock tree, routing, final database and GDS |
+| `make bank-views` | the routed bank's abstract LEF and Liberty for the top, one corner a session |
+| `make check-floorplan` | the project's floorplan, layer, SLVT, channel and scan checks |
+| `make check-reset` | four-state Icarus simulation: no control output unknown after reset |
+| `make check-scan` | a pattern shifted through every chain of the routed bank |
+| `make check-selftest` | every own check on inputs broken on purpose, each of which must fail |
+| `make flat`, `make clock-report` | flat timing of the routed top with its four banks, and the flat clock report |
+| `make macro-libs`, `make power-sources` | the SRAM views without internal power, and the top's bump sites for sign-off |
 | `make model` | the Murphi models of the walker channel and the lookup pipeline |
 
 Results go to `build/`, which a checkout may link to a cache folder.
@@ -70,6 +87,7 @@ Results go to `build/`, which a checkout may link to a cache folder.
 - `doc/design_review.rst`: the review table
 - `doc/models.rst`: the protocol models and what they found
 - `doc/integration.rst`: notes for chip integration
+- `doc/bus_plan.rst`: the bus plan with each bus's slack from flat timing
 - `runs/index.rst`: the table of runs and their records
 
 ## Open items

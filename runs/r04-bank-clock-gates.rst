@@ -87,3 +87,8 @@ the bench passed on the synthesized and the final netlists. The plan's
 limit of 100 ps is the one the top is held to.
 
 .. image:: l2tlb_bank_route.png
+
+Sign-off with the record. After the budget and pending fixes, ``signoff run
+signoff/l2tlb_bank.toml --record`` on a clean clone of commit fad3780,
+reading the same bank database, printed ``SIGNOFF PASS l2tlb_bank: 27
+passed``; its figures are in runs/signoff.csv.

@@ -11,8 +11,9 @@ each) and four 64x256 SRAMs, 36 macros in all.
 ![placed top level](runs/l2tlb_place.png)
 
 **Status: not signed off.** The RTL, bench and protocol models are in
-place and pass. The bank is routed and passes sign-off's timing, layout,
-power and function checks (runs/r04). The top is placed with its clock
+place and pass. The bank partition is signed off: `signoff run
+signoff/l2tlb_bank.toml --record` printed SIGNOFF PASS at commit fad3780
+(runs/r04, runs/signoff.csv). The top is placed with its clock
 tree; its first global route failed on congestion at the walker packet
 ports, which is fixed in the flow and being run again (runs/r05). Routing,
 GDS and sign-off of the top, and flat timing on the routed top, are open.
@@ -49,7 +50,7 @@ estimate.
 | Flat timing, top DRC and LVS | pass | not run | |
 
 Closed: specification, RTL at full size (WAYS = 8), bench, mutants,
-protocol models, the bank through sign-off (record row aside), the top's
+protocol models, the bank partition (SIGNOFF PASS), the top's
 placement and clock tree to the plan, scan chains at both levels, the
 project's own checks with their bad-input self-tests. Open (with figures
 in `signoff/pending`): the top's routing, GDS and sign-off, flat timing,

@@ -316,9 +316,12 @@ module l2tlb_walker (
   reg [15:0] drain_count;
   reg snapshot;
   reg request_done_q;
+  reg skid_valid_q;
+  reg skid_done_q;
+  reg [79:0] skid_q;
 
   wire done_ready = done_pending & (drain_count == 16'd0);
-  wire done_busy = done_pending | request_done_q;
+  wire done_busy = done_pending | request_done_q | skid_done_q;
 
   always @(posedge clk) begin
     for (lane = 0; lane < 4; lane = lane + 1) begin
@@ -336,29 +339,51 @@ module l2tlb_walker (
       done_key <= packet_key;
   end
 
-  // walker requests: reset notice, then invalidation done, then walks
+  // walker requests: reset notice, then invalidation done, then walks.
+  // A skid register behind the output register takes one request while the
+  // output waits, so walker_req_ready reaches only the two registers and
+  // never the miss queue's selection.
   reg acknowledged;
   reg notice_pending;
   reg request_valid_q;
   reg [79:0] request_q;
-
   wire request_load = ~request_valid_q | walker_req_ready;
-  wire send_notice = request_load & notice_pending;
-  wire send_done = request_load & ~notice_pending & done_ready;
+  wire slot_free = ~skid_valid_q;
+  wire send_notice = slot_free & notice_pending;
+  wire send_done = slot_free & ~notice_pending & done_ready;
 
-  assign walk_ready = request_load & ~notice_pending & ~done_ready & acknowledged;
+  assign walk_ready = slot_free & ~notice_pending & ~done_ready & acknowledged;
 
   wire send_walk = walk_ready & walk_valid;
+  wire send_any = send_notice | send_done | send_walk;
+
+  reg [79:0] request_next;
+
+  always @(*) begin
+    if (send_notice)
+      request_next = {2'b00, 2'd2, 76'd0};
+    else if (send_done)
+      request_next = {2'b00, 2'd1, 4'd0, 2'd0, done_key};
+    else
+      request_next = {2'b00, 2'd0, walk_entry, walk_access, walk_key};
+  end
 
   always @(posedge clk) begin
     if (reset) begin
       request_valid_q <= 1'b0;
       request_done_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      skid_done_q <= 1'b0;
       notice_pending <= 1'b1;
     end else begin
       if (request_load) begin
-        request_valid_q <= send_notice | send_done | send_walk;
-        request_done_q <= send_done;
+        request_valid_q <= skid_valid_q | send_any;
+        request_done_q <= skid_valid_q ? skid_done_q : send_done;
+        skid_valid_q <= 1'b0;
+        skid_done_q <= 1'b0;
+      end else if (send_any) begin
+        skid_valid_q <= 1'b1;
+        skid_done_q <= send_done;
       end
       if (send_notice)
         notice_pending <= 1'b0;
@@ -366,12 +391,10 @@ module l2tlb_walker (
   end
 
   always @(posedge clk) begin
-    if (send_notice)
-      request_q <= {2'b00, 2'd2, 76'd0};
-    else if (send_done)
-      request_q <= {2'b00, 2'd1, 4'd0, 2'd0, done_key};
-    else if (send_walk)
-      request_q <= {2'b00, 2'd0, walk_entry, walk_access, walk_key};
+    if (request_load & (skid_valid_q | send_any))
+      request_q <= skid_valid_q ? skid_q : request_next;
+    if (~request_load & send_any)
+      skid_q <= request_next;
   end
 
   assign walker_req_valid = request_valid_q;

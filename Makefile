@@ -179,7 +179,8 @@ ci:
 .PHONY: ci
 
 ci-bench: macro-libs
-	signoff run signoff/l2tlb.toml --only lock,design,bench,mutants
+	signoff run signoff/l2tlb.toml --only lock,design,bench,coverage,mutants --out build/ci/l2tlb
+	signoff run signoff/l2tlb_bank.toml --only lock,design,coverage --out build/ci/l2tlb_bank
 ci-ci-flow: ci-flow
 ci-early: early
 .PHONY: ci-bench ci-ci-flow ci-early

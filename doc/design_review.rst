@@ -189,13 +189,13 @@ Protocol models
      - medium
      - ``rst_n`` is not asserted again before the acknowledge of the last
        reset is taken (an obligation of the cluster).
-     - ``make model``, run walker_reset; bench case not written yet
+     - ``make model``, run walker_reset; bench runs ``test=reset`` seeds 1 and 2 (a second reset on the first edge allowed after the acknowledge, with an invalidation cut off at four points; the bench fails if it asserts ``rst_n`` before the acknowledge)
    * - PM-2
      - An invalidation sent between the notice and the acknowledge was
        dropped, and a walker waiting for its done hung.
      - high
      - The acknowledge closes every invalidation sent before it.
-     - ``make model``, run walker_reset; bench case not written yet
+     - ``make model``, run walker_reset; bench runs ``test=reset`` seeds 1 and 2 (an invalidation while the notice is held and after it is taken: no done, no response before the acknowledge, the new translation afterwards)
    * - PM-3
      - A miss taken by the miss queue between a fill's answer and its
        array write sent a second walk.

@@ -40,3 +40,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+[[coverage.exclude]]
+module = "l2tlb_walker"
+text = ["if (!fill_done) begin"]
+reason = "fill_done is the miss queue's fill check register, loaded from fill_valid at the edge that moves FILL_CHECK to FILL_RESULT, so FILL_RESULT always starts with fill_done high and leaves in that cycle"
+
+[[coverage.exclude]]
+module = "l2tlb_walker"
+text = ["if (all_lanes_free) begin", "else if (state != SWEEP)"]
+reason = "outside reset a lane is not ready only in the two cycles after a fill, and a sweep starts only after HOLD has seen every lane idle for four cycles with no fill in between, so every lane is ready throughout SWEEP"
+
+[[coverage.exclude]]
+module = "l2tlb_missq"
+text = ["(fill_size == 2'd3)"]
+reason = "the walker interface already maps packet size 3 to 4 KiB, so fill_size never reaches the miss queue as 3"

@@ -655,6 +655,7 @@ package l2tlb_model_pkg;
     int longest;
     int invalidations_taken;
     int dones;
+    int dones_shown;
     int invalidations_since_reset;
     int dones_sent;
     int done_barrier;
@@ -663,6 +664,7 @@ package l2tlb_model_pkg;
     int ack_at;
     int ack_edge;
     bit ack_queued;
+    int dropped_remaps [$];
 
     logic [7:0] seed_4k;
     logic [5:0] seed_2m;
@@ -688,6 +690,7 @@ package l2tlb_model_pkg;
       longest = 0;
       invalidations_taken = 0;
       dones = 0;
+      dones_shown = 0;
       invalidations_since_reset = 0;
       dones_sent = 0;
       done_barrier = 0;
@@ -982,6 +985,7 @@ package l2tlb_model_pkg;
           end
         end
         MSG_DONE: begin
+          dones_shown++;
           if (m[75:70] != 0)
             errors.push_back($sformatf("invalidation done %020x has entry or access set", m));
           if (open_invalidations.size() == 0) begin
@@ -1080,6 +1084,8 @@ package l2tlb_model_pkg;
             open.remap = p.remap;
             open.taken = 32'(edge_number);
             open_invalidations.push_back(open);
+          end else if (p.remap != 0) begin
+            dropped_remaps.push_back(int'(p.remap) - 1);
           end
         end
         PKT_CONFIGURE: begin
@@ -1092,8 +1098,15 @@ package l2tlb_model_pkg;
           end
         end
         default: begin
+          if (state != WALKER_WAIT_ACK)
+            errors.push_back("bench: reset acknowledge taken while none was awaited");
           state = WALKER_RUNNING;
           ack_edge = edge_number;
+          // the acknowledge closes every invalidation sent before it, so
+          // nothing older than those can reach a core afterwards
+          foreach (dropped_remaps[i])
+            mapping.commit(dropped_remaps[i]);
+          dropped_remaps.delete();
         end
       endcase
     endfunction

@@ -850,6 +850,8 @@ module l2tlb_tb;
 
   // rst_n falls between edges and stays low for length edges
   task automatic pulse_reset(int length, real offset);
+    if (walker.state != WALKER_RUNNING)
+      fail("bench: rst_n asserted before the block took the acknowledge of the last reset");
     #(period_ns * offset);
     rst_n = 1'b0;
     tick(length);
@@ -1991,7 +1993,10 @@ module l2tlb_tb;
   task automatic case_small_sweep();
     probe_t probes [$];
     probe_t hits [$];
+    key_t pages [2][4][256];
     key_t k;
+    int from;
+    int dones;
     walker.latency_min = 4;
     walker.latency_max = 12;
     for (int number = 0; number < 2; number++) begin
@@ -1999,12 +2004,35 @@ module l2tlb_tb;
       for (int b = 0; b < 4; b++)
         for (int s = 0; s < 256; s++) begin
           k = small_page(0, 100 + s % 4, 1 + (s + number) % 3, b, s);
+          pages[number][b][s] = k;
           probes.push_back('{key: k, port: (b + s) % 4, walks: 1});
           hits.push_back('{key: k, port: b, walks: 0});
         end
       run_probes(probes, $sformatf("page %0d of every 4 KiB set", number));
     end
     run_probes(hits, "hit in every 4 KiB set");
+
+    // Set 0 of each bank keeps way 1 alone, and a hit there rewrites its row
+    // just before each other set of the bank is read. A row that also takes
+    // the writes of other rows, or loses its own, then misses its way 0.
+    for (int b = 0; b < 4; b++) begin
+      dones = walker.dones;
+      void'(walker.invalidate(BY_ADDRESS, pages[0][b][0], 0));
+      wait_done(dones + 1);
+    end
+    settle();
+    from = walker.mark();
+    for (int s = 1; s < 256; s++) begin
+      for (int b = 0; b < 4; b++)
+        void'(ask(b, pages[1][b][0]));
+      tick(4);
+      for (int b = 0; b < 4; b++)
+        void'(ask((b + 1) % 4, pages[0][b][s]));
+      tick(2);
+    end
+    settle();
+    if (walker.mark() != from)
+      fail($sformatf("%0d walks where every lookup of the row check hits", walker.mark() - from));
     walker.latency_min = 8;
     walker.latency_max = 30;
   endtask
@@ -2025,6 +2053,10 @@ module l2tlb_tb;
     int way;
     int target;
     int count;
+    int dones;
+    key_t context_key;
+    key_t contexts [$];
+    bit swept [key_t];
 
     walker.latency_min = 4;
     walker.latency_max = 12;
@@ -2107,6 +2139,36 @@ module l2tlb_tb;
       probes.push_back('{key: incoming[bank][set], port: (bank + set) % 4, walks: 1});
     end
     run_probes(probes, "page evicted by the last round");
+
+    // sweeps by VMID of every context in the sets empty all eight ways
+    foreach (chosen[c]) begin
+      bank = chosen[c] / 256;
+      set = chosen[c] % 256;
+      for (int w = 0; w <= 8; w++) begin
+        k = w < 8 ? sets[bank][set].keys[w] : incoming[bank][set];
+        context_key = '0;
+        context_key.space = k.space;
+        context_key.vmid = k.vmid;
+        if (!swept.exists(context_key))
+          contexts.push_back(context_key);
+        swept[context_key] = 1;
+      end
+    end
+    foreach (contexts[i]) begin
+      dones = walker.dones;
+      void'(walker.invalidate(BY_VMID, contexts[i], 0));
+      wait_done(dones + 1);
+    end
+    settle();
+    probes.delete();
+    foreach (chosen[c]) begin
+      bank = chosen[c] / 256;
+      set = chosen[c] % 256;
+      for (int w = 0; w <= 8; w++)
+        probes.push_back('{key: w < 8 ? sets[bank][set].keys[w] : incoming[bank][set], port: (bank + set) % 4,
+                           walks: 1});
+    end
+    run_probes(probes, "page of a full 4 KiB set after a sweep by VMID");
     walker.latency_min = 8;
     walker.latency_max = 30;
   endtask
@@ -2436,9 +2498,69 @@ module l2tlb_tb;
     expect_walks(from, k2, KEY_EXACT, 2, "first fill written after a dropped fill with injection armed");
   endtask
 
+  // A new seed flushes the 4 KiB sets, and every set of bank 0 is then
+  // filled to its eight ways. In four rounds, hits steer the pseudo-LRU of
+  // each set to a victim and a new page evicts it. Last, the pages that
+  // stay must hit, so every valid and LRU row of the bank is written and read.
+  task automatic case_full_bank();
+    set_model sets [256];
+    probe_t probes [$];
+    key_t k;
+    int way;
+    int target;
+    int port;
+
+    walker.configure(walker.seed_4k ^ 8'hc3, walker.seed_2m, walker.enable_2m, walker.enable_1g, 1'b0);
+    settle();
+    walker.latency_min = 4;
+    walker.latency_max = 12;
+    for (int set = 0; set < 256; set++)
+      sets[set] = new(8, POLICY_TREE, 0);
+    for (int i = 0; i < 8; i++) begin
+      probes.delete();
+      for (int set = 0; set < 256; set++) begin
+        k = small_page(0, 130 + set % 4, 1 + (set + i) % 3, 0, set);
+        way = sets[set].fill(k, mapping.current(k).global_page);
+        if (way != i)
+          fail($sformatf("bench: page %0d of set %0d went to way %0d", i, set, way));
+        probes.push_back('{key: k, port: (set + i) % 4, walks: 1});
+      end
+      run_probes(probes, $sformatf("page %0d of a 4 KiB set in bank 0", i));
+    end
+
+    // each round steers a set into another pair of ways, so every node of
+    // the tree is read with both values
+    for (int round = 0; round < 4; round++) begin
+      probes.delete();
+      for (int set = 0; set < 256; set++) begin
+        target = (set % 8) ^ (2 * round);
+        port = set % 4;
+        for (int i = 0; i < 3; i++) begin
+          way = i == 0 ? target ^ 1 : i == 1 ? target ^ 2 ^ random.below(2) : target ^ 4 ^ random.below(4);
+          probes.push_back('{key: sets[set].keys[way], port: port, walks: 0});
+          sets[set].touch(way);
+        end
+        if (sets[set].victim() != target)
+          fail("bench: steering missed its victim");
+        k = small_page(0, 134, 1 + round % 3, 0, set);
+        void'(sets[set].fill(k, mapping.current(k).global_page));
+        probes.push_back('{key: k, port: port, walks: 1});
+      end
+      run_probes(probes, $sformatf("bank 0 round %0d, hits and a new page", round));
+    end
+    probes.delete();
+    for (int set = 0; set < 256; set++)
+      for (int w = 0; w < 8; w++)
+        probes.push_back('{key: sets[set].keys[w], port: set % 4, walks: 0});
+    run_probes(probes, "bank 0, pages that stay");
+    walker.latency_min = 8;
+    walker.latency_max = 30;
+  endtask
+
   task automatic run_config();
     start_run();
     case_configuration();
+    case_full_bank();
 
     // configurations with traffic in flight
     random_lines(90, 0, 1);
@@ -2529,10 +2651,203 @@ module l2tlb_tb;
     end
   endtask
 
+  task automatic wait_walker(int wanted, int limit = 400);
+    int start;
+    start = edges;
+    while (walker.state != wanted) begin
+      tick();
+      if (edges - start > limit) begin
+        fail($sformatf("walker channel not in state %0d after %0d cycles", wanted, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_packets(int limit = 400);
+    int start;
+    start = edges;
+    while (walker.packets.size() != 0 || walker_pkt_valid) begin
+      tick();
+      if (edges - start > limit) begin
+        fail($sformatf("walker packets not taken in %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // a page that stays mapped through the given number of remaps
+  function automatic key_t lasting_page(int space, int vmid, int asid, int size, int remaps);
+    key_t k;
+    int low;
+    int high;
+    bit faults;
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      k = page(space, vmid, asid, size, 0, 0);
+      mapping.generations(k, low, high);
+      faults = 0;
+      for (int i = 1; i <= remaps; i++)
+        faults |= mapping.entry(k, high + i).fault;
+      if (!faults)
+        return k;
+    end
+    fail("no page that stays mapped");
+    return k;
+  endfunction
+
+  // An invalidation reaches the block after a reset, while the notice is
+  // held or after it was taken, and before the acknowledge. The block drops
+  // it and sends no done for it. The acknowledge closes it, so the page
+  // reads its new translation from then on (PM-2).
+  task automatic case_invalidation_before_ack();
+    key_t k;
+    int id;
+    int dones;
+    for (int variant = 0; variant < 2; variant++) begin
+      k = lasting_page(0, 86, 1 + variant, variant, 2);
+      lookup(1, k);
+      settle();
+      walker.manual_ack = 1;
+      dones = walker.dones_shown;
+      if (variant == 1)
+        hold_line[LINE_WALKER] = 1'b1;
+      pulse_reset(8, 0.15 + 0.1 * real'(random.below(3)));
+      id = ask(2, k, variant);
+      wait_walker(variant == 0 ? WALKER_WAIT_ACK : WALKER_WAIT_NOTICE);
+      tick(2);
+      void'(walker.invalidate(variant == 0 ? BY_ADDRESS : BY_ASID, k, 1));
+      wait_packets();
+      hold_line[LINE_WALKER] = 1'b0;
+      wait_walker(WALKER_WAIT_ACK);
+      tick(20);
+      if (board.result_of.exists(id))
+        fail("a request was answered before the reset acknowledge");
+      walker.send_ack();
+      walker.manual_ack = 0;
+      wait_result(id);
+      expect_result(id, k, variant, "page invalidated before the reset acknowledge");
+      settle();
+      if (walker.dones_shown != dones)
+        fail("invalidation done sent for an invalidation taken before the reset acknowledge");
+
+      // the next invalidation of the page gets exactly one done
+      void'(walker.invalidate(BY_ADDRESS, k, 1));
+      wait_done(walker.dones + 1);
+      tick(100);
+      if (walker.dones_shown != dones + 1)
+        fail($sformatf("%0d invalidation done messages for one invalidation after the reset acknowledge",
+                       walker.dones_shown - dones));
+      id = ask(3, k, 0);
+      wait_result(id);
+      expect_result(id, k, 0, "page invalidated after the reset acknowledge");
+      settle();
+    end
+  endtask
+
+  // A second reset as soon as the block has taken the acknowledge of the
+  // first, which is the earliest that the interface allows. An invalidation
+  // follows the acknowledge and is cut off before the block takes it, while
+  // it waits to be applied, with its done waiting behind a walk that the
+  // walker does not take, or with its done shown and not taken. The second
+  // reset closes it, so no done may follow the second notice, and a later
+  // invalidation of the same page is closed by its own done alone (PM-1).
+  task automatic case_reset_twice();
+    key_t k;
+    key_t misses [$];
+    int ids [$];
+    int id;
+    int dones;
+    int gaps [4];
+    gaps = '{0, 2, 30, 30};
+    for (int variant = 0; variant < 4; variant++) begin
+      k = lasting_page(0, 84, 1 + variant, 0, 2);
+      lookup(0, k);
+      settle();
+      misses.delete();
+      for (int p = 0; p < 4; p++)
+        misses.push_back(page(p == 3 ? 1 : 0, 85, 1 + variant, p % 2, -1, 0));
+      walker.manual_ack = 1;
+      walker.return_stale = 1;
+      pulse_reset(8, 0.15 + 0.1 * real'(random.below(3)));
+
+      // walks wait for the first acknowledge, the invalidation follows it
+      if (variant != 3)
+        foreach (misses[p])
+          void'(ask(p, misses[p], p));
+      wait_walker(WALKER_WAIT_ACK);
+      walker.send_ack();
+      void'(walker.invalidate(BY_ADDRESS, k, 1));
+      if (variant >= 2)
+        hold_line[LINE_WALKER] = 1'b1;
+      dones = walker.dones_shown;
+      wait_walker(WALKER_RUNNING);
+      if (variant == 0)
+        hold_line[LINE_PACKET] = 1'b1;
+      while (edges < walker.ack_edge + gaps[variant])
+        tick();
+      if (variant == 2 && (walker.dones_shown != dones || walker_req_data[77:76] != MSG_WALK))
+        fail("bench: invalidation done not waiting behind a walk at the second reset");
+      if (variant == 3 && walker.dones_shown == dones)
+        fail("bench: no invalidation done shown before the second reset");
+      pulse_reset(8, 0.15 + 0.1 * real'(random.below(3)));
+      hold_line[LINE_WALKER] = 1'b0;
+      hold_line[LINE_PACKET] = 1'b0;
+
+      // stale fills come back before the second acknowledge and are dropped
+      dones = walker.dones_shown;
+      ids.delete();
+      foreach (misses[p])
+        ids.push_back(ask(p, misses[p], 0));
+      ids.push_back(ask(1, k, 0));
+      wait_walker(WALKER_WAIT_ACK);
+      while (walker.stale_left())
+        tick();
+      wait_packets();
+      tick(10);
+      foreach (ids[i])
+        if (board.result_of.exists(ids[i]))
+          fail("a request was answered before the acknowledge of the second reset");
+      walker.send_ack();
+      walker.manual_ack = 0;
+      walker.return_stale = 0;
+      foreach (ids[i])
+        wait_result(ids[i]);
+      foreach (misses[p])
+        expect_result(ids[p], misses[p], 0, "request after a second reset");
+      expect_result(ids[4], k, 0, "page invalidated between two resets");
+      settle();
+      if (walker.dones_shown != dones)
+        fail("invalidation done sent after the notice of a second reset");
+
+      // a hit formed before the next invalidation of the page holds its done back
+      hold_line[0] = 1'b1;
+      id = ask(0, k);
+      tick(30);
+      if (rsp_valid[0] !== 1'b1)
+        fail("hit response not waiting at port 0 after a second reset");
+      void'(walker.invalidate(BY_ADDRESS, k, 1));
+      tick(200);
+      if (walker.dones_shown != dones)
+        fail("invalidation done sent after a second reset while a response formed before it was waiting");
+      hold_line[0] = 1'b0;
+      wait_result(id);
+      wait_done(walker.dones + 1, 1000);
+      tick(50);
+      if (walker.dones_shown != dones + 1)
+        fail($sformatf("%0d invalidation done messages for one invalidation after a second reset",
+                       walker.dones_shown - dones));
+      id = ask(2, k, 0);
+      wait_result(id);
+      expect_result(id, k, 0, "page invalidated after a second reset");
+      settle();
+    end
+  endtask
+
   task automatic run_reset();
     int length;
     start_run();
     case_reset_with_walks();
+    case_invalidation_before_ack();
+    case_reset_twice();
 
     // resets at the minimum length from random traffic and stalls
     random_lines(80, 1, 40);
@@ -2611,7 +2926,7 @@ module l2tlb_tb;
         run_backlog();
       end
       "config": begin
-        max_edges = 40000;
+        max_edges = 60000;
         run_config();
       end
       "reset": begin

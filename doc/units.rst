@@ -261,6 +261,14 @@ operations (code 0 with ``int_valid`` high) so that port heads cannot take
 the room when it opens. In the first cycle with room the replay is issued.
 A completion in the same lane goes first.
 
+Walker requests leave from an output register with a skid register
+behind it. The miss queue's ``walk_ready`` and the selection of a reset
+notice or an invalidation done depend only on whether the skid register is
+empty, so ``walker_req_ready`` reaches no further than the two registers.
+A request taken while the output waits goes into the skid register and
+leaves next, in order. An invalidation done held in either register keeps
+the next invalidation waiting.
+
 Internal operations
 -------------------
 

@@ -82,6 +82,15 @@ routing. Figures that rest on the SRAMs' typical-only views
      - 14,311
      - not run
      - 408.24 x 403.92 um die
+   * - r06-walker-skid-and-top-route
+     - l2tlb
+     - global route, repaired; detailed route not finished
+     - +10.9
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 408.24 x 403.92 um die
 
 Records:
 
@@ -90,3 +99,4 @@ Records:
 - `r03-area-and-bank-route.rst`
 - `r04-bank-clock-gates.rst`
 - `r05-top-clock-and-first-route.rst`
+- `r06-walker-skid-and-top-route.rst`

@@ -10,16 +10,16 @@ each) and four 64x256 SRAMs, 36 macros in all.
 
 ![placed top level](runs/l2tlb_place.png)
 
-**Status: not signed off.** The RTL, bench and protocol models are in
-place and pass. The bank partition is signed off: `signoff run
-signoff/l2tlb_bank.toml --record` printed SIGNOFF PASS at commit fad3780
-(runs/r04, runs/signoff.csv). The top is placed with its clock
-tree; its first global route failed on congestion at the walker packet
-ports, which is fixed in the flow and being run again (runs/r05). Routing,
-GDS and sign-off of the top, and flat timing on the routed top, are open.
-Figures below come from commit fad3780 and the runs named. Timing through
-the SRAMs rests on their typical-only views, derated 10%, so it is an
-estimate.
+**Status: not signed off.** The bank partition is signed off: `signoff
+run signoff/l2tlb_bank.toml --record` printed SIGNOFF PASS (runs/r04,
+runs/signoff.csv). The top is placed with its clock tree built to the
+plan and routes globally without overflow after two fixes found in its
+runs: the walker packet ports stay unbuffered into the bank feedthrough
+(r05), and the walker request path has a skid register (r06). Its
+detailed routing, GDS, sign-off and flat timing are not finished, so the
+RTL is not yet frozen. Figures below come from commit b41d3d0 and the runs
+named. Timing through the SRAMs rests on their typical-only views,
+derated 10%, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,13 +27,13 @@ estimate.
 | Peak lookups a cycle | at least 4.0 | 4.0 | sign-off bench, run `test=peak` |
 | Hit latency | at most 6 cycles | 5 | sign-off bench, every run |
 | Bench runs passing | 12 of 12 | 12 of 12, also on the bank's synthesized and final netlists | sign-off bench, bank gatesim (r04) |
-| Mutants caught, top | 85% of all, 70% in control | 30 of 30, 20 of 20 | sign-off mutants |
-| Mutants caught, bank | 85% of all, 70% in control | 26 of 30, 16 of 20 | bank sign-off (r04) |
-| Coverage, bank | 90% of lines and branches | 100% lines, 92.9% branches | bank sign-off (r04) |
-| Coverage, top | 90% of lines and branches | not yet measured in sign-off | |
+| Mutants caught, top | 85% of all, 70% in control | 30 of 30, 20 of 20 | sign-off mutants, commit 35f94b5 |
+| Mutants caught, bank | 85% of all, 70% in control | 29 of 30, 18 of 20 | sign-off mutants, commit 35f94b5 |
+| Coverage, bank | 90% of lines and branches | 100% lines, 92.9% branches | sign-off coverage, commit 35f94b5 |
+| Coverage, top | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off coverage, commit 35f94b5 (in CI) |
 | Protocol models | no error | no error in 8 runs | `make model` |
 | Top logic cells | at most 51,000 | 49,310 | runs/r03 |
-| Top flops (20 chains of 1,500) | at most 12,688 | 12,263; chains of 1,478 to 1,479 | runs/r05 |
+| Top flops (20 chains of 1,500) | at most 12,688 | 12,343; chains of 1,482 to 1,483 | runs/r06, `make check-floorplan` |
 | Bank utilization | 52% | 51.8% routed | runs/r04 |
 | Bank setup WNS, SS, `func` | 0 | +6.1 ps | runs/r04 (sign-off) |
 | Bank hold WNS, FF | 0 | +4.8 ps | runs/r04 (sign-off) |
@@ -41,21 +41,24 @@ estimate.
 | Bank DRC, LVS, router violations | pass, 0 | pass, 0 | runs/r04 (sign-off) |
 | Bank static IR drop | at most 1% | 0.43% | runs/r04 (sign-off) |
 | Bank power | | 15.7 mW at TT, SRAMs at 1.5 mW each (estimate) | runs/r04 (sign-off) |
-| Top placed WNS, SS, `func` | within 50 ps at placement | -0.4 ps | runs/r05 |
+| Top WNS, SS, `func` | within 50 ps before routing | +4.1 ps placed, +10.9 ps after repair at global route | runs/r06 (flow, estimated) |
 | Bank clock pin latency | at most 280 ps, within 20 ps | 269 to 270 ps | runs/r05 (flow, estimated) |
-| Top register clock arrival | at most 600 ps, skew 100 ps | 414 to 631 ps | runs/r05 (flow, estimated) |
+| Top register clock arrival | at most 600 ps, skew 100 ps | 416 to 531 ps after the tree | runs/r06 trial of the tree stage (flow, estimated) |
 | Top aspect ratio, channel | at most 1.2, at most 12 um | 1.01, 10.80 um | `make check-floorplan` (r05) |
-| SLVT share | at most 28% each level | bank 2.0%, top 0.2% | `make check-floorplan` |
+| SLVT share | at most 28% each level | bank 2.0%, top 0.0% | `make check-floorplan` |
 | Static IR drop, top | at most 2% | not run | |
+| Top global route overflow | 0 | 0 | runs/r06 |
 | Flat timing, top DRC and LVS | pass | not run | |
 
-Closed: specification, RTL at full size (WAYS = 8), bench, mutants,
-protocol models, the bank partition (SIGNOFF PASS), the top's
-placement and clock tree to the plan, scan chains at both levels, the
-project's own checks with their bad-input self-tests. Open (with figures
-in `signoff/pending`): the top's routing, GDS and sign-off, flat timing,
-the top's register clock spread, top coverage in sign-off, and RTL
-freeze, which waits for the top's routed results.
+Closed: specification, RTL at full size (WAYS = 8), bench with the
+protocol models' cases, coverage (in CI) and mutants at both levels,
+protocol models, the bank partition (SIGNOFF PASS), the top's placement
+and clock tree to the plan, scan chains at both levels, the project's own
+checks with their bad-input self-tests. Open (with figures in
+`signoff/pending`): the top's detailed routing, GDS and sign-off, flat
+timing and the flat clock report on the routed top, the bank's 40 ps skew
+budget (48.6 ps), and RTL freeze, which waits for the top's routed
+results.
 
 ## Using it
 

@@ -35,6 +35,15 @@ foreach lef $macro_lefs {
 foreach block_name $hard_blocks {
   lappend lefs build/$block_name/$block_name.lef
   lappend gds_files build/$block_name/8_final.gds
+
+  # the block's own black boxes come with its layout as empty cells
+  set settings [interp create]
+  $settings eval [list array set ::env [array get ::env]]
+  $settings eval [list source flow/$block_name.tcl]
+  foreach lef [$settings eval {set macro_lefs}] {
+    lappend black_boxes [file rootname [file tail $lef]]
+  }
+  interp delete $settings
 }
 exec klayout -zz -rd tech=$platform/KLayout/asap7.lyt -rd in_def=$build/8_final.def \
   -rd lefs=[join [lmap file $lefs {file normalize $file}]] \

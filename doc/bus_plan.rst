@@ -20,7 +20,9 @@ Buses
 -----
 
 Slack is the worst of each bus in ps, in ``func`` mode, from flat trial 1
-(described below).
+(described below). The routed top's figures, from flat timing in run r07,
+are listed in that run's record; this table takes them at the next
+update.
 
 .. list-table::
    :header-rows: 1

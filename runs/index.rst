@@ -91,6 +91,15 @@ routing. Figures that rest on the SRAMs' typical-only views
      - 0
      - not run
      - 408.24 x 403.92 um die
+   * - r07-top-routed
+     - l2tlb
+     - routed, final, flat timing
+     - -4.9
+     - -4.9
+     - -13.3 (FF)
+     - 0
+     - 0 router violations; DRC not run
+     - 408.24 x 403.92 um die
 
 Records:
 
@@ -100,3 +109,4 @@ Records:
 - `r04-bank-clock-gates.rst`
 - `r05-top-clock-and-first-route.rst`
 - `r06-walker-skid-and-top-route.rst`
+- `r07-top-routed.rst`

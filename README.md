@@ -8,18 +8,19 @@ page walker through a 16-entry miss queue. The top level `l2tlb` holds four
 copies of the hardened bank partition `l2tlb_bank` (eight 256x128 SRAM ways
 each) and four 64x256 SRAMs, 36 macros in all.
 
-![placed top level](runs/l2tlb_place.png)
+![routed top level](runs/l2tlb_route.png)
 
 **Status: not signed off.** The bank partition is signed off: `signoff
 run signoff/l2tlb_bank.toml --record` printed SIGNOFF PASS (runs/r04,
-runs/signoff.csv). The top is placed with its clock tree built to the
-plan and routes globally without overflow after two fixes found in its
-runs: the walker packet ports stay unbuffered into the bank feedthrough
-(r05), and the walker request path has a skid register (r06). Its
-detailed routing, GDS, sign-off and flat timing are not finished, so the
-RTL is not yet frozen. Figures below come from commit b41d3d0 and the runs
-named. Timing through the SRAMs rests on their typical-only views,
-derated 10%, so it is an estimate.
+runs/signoff.csv). The top is routed with no router violation and written
+to GDS (runs/r07). Flat timing across both levels misses by -4.9 ps of
+setup at SS on one path and -13.3 ps of hold at FF at one SRAM, and the
+flat clock skew at SS is 117.7 ps against 100 ps; these wait for an ECO
+stage. The top's full sign-off (DRC, LVS, IR drop, power, gate-level
+simulation) has not been run, so the RTL is not yet frozen. Figures below
+come from the runs named, made on this machine from commits up to e868b28.
+Timing through the SRAMs rests on their typical-only views, derated 10%,
+so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,24 +42,24 @@ derated 10%, so it is an estimate.
 | Bank DRC, LVS, router violations | pass, 0 | pass, 0 | runs/r04 (sign-off) |
 | Bank static IR drop | at most 1% | 0.43% | runs/r04 (sign-off) |
 | Bank power | | 15.7 mW at TT, SRAMs at 1.5 mW each (estimate) | runs/r04 (sign-off) |
-| Top WNS, SS, `func` | within 50 ps before routing | +4.1 ps placed, +10.9 ps after repair at global route | runs/r06 (flow, estimated) |
-| Bank clock pin latency | at most 280 ps, within 20 ps | 269 to 270 ps | runs/r05 (flow, estimated) |
-| Top register clock arrival | at most 600 ps, skew 100 ps | 416 to 531 ps after the tree | runs/r06 trial of the tree stage (flow, estimated) |
+| Top setup WNS, SS, `func`, flat | 0 | -4.9 ps, 1 endpoint | runs/r07 (`make flat`) |
+| Bank clock pin latency | at most 280 ps, within 20 ps | at most 262.5 ps, within 15.0 ps (SS, flat) | runs/r07 |
+| Clock insertion and skew, flat | at most 600 ps, 100 ps | 486.4 ps and 117.7 ps at SS, 341.3 ps and 99.5 ps at FF | runs/r07 (`make clock-report`) |
 | Top aspect ratio, channel | at most 1.2, at most 12 um | 1.01, 10.80 um | `make check-floorplan` (r05) |
 | SLVT share | at most 28% each level | bank 2.0%, top 0.0% | `make check-floorplan` |
 | Static IR drop, top | at most 2% | not run | |
-| Top global route overflow | 0 | 0 | runs/r06 |
-| Flat timing, top DRC and LVS | pass | not run | |
+| Top hold WNS, FF, flat | 0 | -13.3 ps, 2 endpoints at one SRAM | runs/r07 |
+| Top router violations | 0 | 0 | runs/r07 |
+| Top DRC, LVS, IR drop | pass | not run | |
 
 Closed: specification, RTL at full size (WAYS = 8), bench with the
 protocol models' cases, coverage (in CI) and mutants at both levels,
-protocol models, the bank partition (SIGNOFF PASS), the top's placement
-and clock tree to the plan, scan chains at both levels, the project's own
-checks with their bad-input self-tests. Open (with figures in
-`signoff/pending`): the top's detailed routing, GDS and sign-off, flat
-timing and the flat clock report on the routed top, the bank's 40 ps skew
-budget (48.6 ps), and RTL freeze, which waits for the top's routed
-results.
+protocol models, the bank partition (SIGNOFF PASS), the top's placement,
+clock tree, routing and GDS, scan chains at both levels, flat timing and
+the flat clock report, the project's own checks with their bad-input
+self-tests. Open (with figures in `signoff/pending`): the top's three
+timing misses, its full sign-off, the bank's 40 ps skew budget (48.6 ps),
+and RTL freeze.
 
 ## Using it
 

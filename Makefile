@@ -32,7 +32,8 @@ endef
 openroad = DESIGN=$(1) $(3) openroad -threads $(THREADS) -no_init -no_splash -exit flow/$(2).tcl
 
 # one level: $(1) target prefix, $(2) design, $(3) RTL files, $(4) SDC files, $(5) views of hard
-# blocks, $(6) layouts of hard blocks
+# blocks, $(6) layouts of hard blocks, $(7) the routed database that the final stage reads:
+# 7_route, or 7_eco where the level has an ECO stage on its routed database
 define level
 $(1)-synth: build/$(2)/1_synth.v
 $(1)-floorplan: build/$(2)/2_floorplan.odb
@@ -41,8 +42,9 @@ $(1)-pdn: build/$(2)/4_pdn.odb
 $(1)-place: build/$(2)/5_place.odb
 $(1)-cts: build/$(2)/6_cts.odb
 $(1)-route: build/$(2)/7_route.odb
+$(1)-eco: build/$(2)/7_eco.odb
 $(1)-final: build/$(2)/8_final.odb
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final
 
 build/$(2)/1_synth.hash: $(3) flow/synth.tcl flow/$(2).tcl FORCE
 	$$(call hash,$(3))
@@ -84,11 +86,20 @@ build/$(2)/7_route.odb: build/$(2)/7_route.hash
 	$$(call run,$(2),7_route,$$(call openroad,$(2),route))
 	@grep -E '^(worst slack|tns|Design area)' build/$(2)/logs/7_route.log
 
-build/$(2)/8_final.hash: build/$(2)/7_route.odb flow/final.tcl flow/stream.py $(4) flow/load.tcl \
+build/$(2)/7_eco.hash: build/$(2)/7_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl $(4) flow/load.tcl flow/$(2).tcl $(5) FORCE
+	$$(call hash)
+build/$(2)/7_eco.odb: build/$(2)/7_eco.hash
+	$$(call run,$(2),7_eco_extract,$$(call openroad,$(2),eco_extract))
+	$$(call run,$(2),7_eco,$$(call openroad,$(2),eco))
+	@grep -E '^(==|worst slack|tns|ECO:|Design area)' build/$(2)/logs/7_eco.log
+	$$(call run,$(2),7_eco_route,$$(call openroad,$(2),eco_route))
+	@grep -E '^(Design area)' build/$(2)/logs/7_eco_route.log
+
+build/$(2)/8_final.hash: build/$(2)/$(7).odb flow/final.tcl flow/stream.py $(4) flow/load.tcl \
     flow/$(2).tcl $(5) $(6) FORCE
 	$$(call hash)
 build/$(2)/8_final.odb: build/$(2)/8_final.hash
-	$$(call run,$(2),8_final,$$(call openroad,$(2),final,QT_QPA_PLATFORM=offscreen))
+	$$(call run,$(2),8_final,$$(call openroad,$(2),final,QT_QPA_PLATFORM=offscreen FINAL_FROM=$(7)))
 	@grep -E '^(worst slack|tns|Design area)' build/$(2)/logs/8_final.log
 build/$(2)/8_final.gds build/$(2)/8_final.def build/$(2)/8_final.v build/$(2)/8_final.spef: \
     build/$(2)/8_final.odb
@@ -102,8 +113,8 @@ top_sdc := constraints/l2tlb.func.sdc constraints/l2tlb.shift.sdc
 bank_views := build/l2tlb_bank/l2tlb_bank.lef build/l2tlb_bank/l2tlb_bank_SS.lib \
   build/l2tlb_bank/l2tlb_bank_TT.lib build/l2tlb_bank/l2tlb_bank_FF.lib build/l2tlb_bank/scan_chains.txt
 
-$(eval $(call level,bank,l2tlb_bank,$(bank_rtl),$(bank_sdc),,))
-$(eval $(call level,top,l2tlb,$(top_rtl),$(top_sdc),$(bank_views),build/l2tlb_bank/8_final.gds))
+$(eval $(call level,bank,l2tlb_bank,$(bank_rtl),$(bank_sdc),,,7_route))
+$(eval $(call level,top,l2tlb,$(top_rtl),$(top_sdc),$(bank_views),build/l2tlb_bank/8_final.gds,7_eco))
 
 # the routed bank's abstract and timing views for the top, one corner a session
 bank-views: $(bank_views)
@@ -137,11 +148,16 @@ check-power-sources: build/l2tlb/4_pdn.odb
 	diff -u signoff/l2tlb.power.toml build/l2tlb/power_sources.toml
 .PHONY: power-sources check-power-sources
 
-# every scan chain of the routed bank shifts a pattern through
-check-scan: build/l2tlb_bank/8_final.v
+# every scan chain of the routed bank, and of the routed top with the banks'
+# final netlists inside, shifts a pattern through
+check-scan: check-scan-bank check-scan-top
+check-scan-bank: build/l2tlb_bank/8_final.v
 	python3 scripts/scan_shift.py build/l2tlb_bank/8_final.v build/l2tlb_bank/scan_chains.txt \
 	  build/l2tlb_bank/scan --models sim/fakeram_256x128.v
-.PHONY: check-scan
+check-scan-top: build/l2tlb/8_final.v build/l2tlb_bank/8_final.v
+	python3 scripts/scan_shift.py build/l2tlb/8_final.v build/l2tlb/scan_chains.txt build/l2tlb/scan \
+	  --top l2tlb --models build/l2tlb_bank/8_final.v sim/fakeram_256x128.v sim/fakeram7_64x256.v
+.PHONY: check-scan check-scan-bank check-scan-top
 
 # CI: the bank through placement, held to its constraints and floorplan rules
 ci-flow: bank-place

@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, working concrete cases through it. A second
-set of cases came from a later reading of the plan and the requirements.
+The faults below were found in the plan before design work, by working
+concrete cases through the requirements and the plan. A second set of
+cases came from a later reading of the plan and the requirements.
 The protocol models added their own findings. Each row gives the failing
 case, its severity, the fix, and the test or run that covers it. Bench
 cases are named as ``run/case`` of the top-level testbench.

@@ -1,6 +1,7 @@
 set corners {SS FF}
 source flow/load.tcl
-read_db $build/7_route.odb
+# the routed database, or the ECO's where the level has one
+read_db $build/[expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "7_route"}].odb
 source $platform/setRC.tcl
 
 # database, DEF and netlist first: extraction drops the router's patches

@@ -1,5 +1,7 @@
 include = ["signoff/l2tlb.limits.toml", "signoff/l2tlb.power.toml"]
 design = "design.json"
+# the top holds about 97,000 cells and four hardened banks: each tool gets three times its time-out
+patience = 3
 
 [vars]
 bank = "build/l2tlb_bank"
@@ -40,6 +42,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["core*_rsp_data[60]", "core*_rsp_data[61]", "core*_rsp_data[62]", "core*_rsp_data[63]",
+  "walker_req_data[78]", "walker_req_data[79]"]
+reason = "reserved fields, driven zero: bits 63:60 of a core response and bits 79:78 of a walker request (Interface, response and walker request formats)"
 
 [[coverage.exclude]]
 module = "l2tlb_walker"

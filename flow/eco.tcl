@@ -1,0 +1,240 @@
+# ECO on the routed database, second of three sessions: timed with its own
+# extracted wires at both corners, the last misses are repaired, only new,
+# resized and moved cells are legalised, and the nets whose pins changed lose
+# their wires and get new guides. eco_route.tcl routes them in a session of
+# its own, since the extraction and the two corners' parasitics held here
+# would come on top of the router's memory.
+set corners {SS FF}
+source flow/load.tcl
+read_db $build/7_route.odb
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}]
+set_dont_use $dont_use
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+set block [ord::get_db_block]
+
+# the routed wires' parasitics from eco_extract.tcl, read for each corner
+foreach scene $corners {
+  read_spef -corner $scene $build/7_eco_routed.spef
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+free_scan_enable
+
+proc report_state {when} {
+  puts "== $when"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+report_state "before the ECO"
+
+proc clock_arrival_ps {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# what each cell and net is now, to find what the ECO changes
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $pins]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_pins [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# 1. synchronizer stages next to each other: a first stage placed at its
+# input port hangs on a long clock wire, and sits far from the stage that
+# samples it. A pair is the first stage and the second.
+set adjacent_pairs [dict create l2tlb {{u_reset_sync.first$_DFF_P_} {u_reset_sync.second$_DFF_P_}}]
+if {[dict exists $adjacent_pairs $design]} {
+  foreach {first second} [dict get $adjacent_pairs $design] {
+    set first_inst [$block findInst $first]
+    set second_inst [$block findInst $second]
+    if {$first_inst eq "NULL" || $second_inst eq "NULL"} {
+      error "synchronizer stage $first or $second not found"
+    }
+    lassign [$second_inst getLocation] x y
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    $first_inst setLocation $x [expr {$y + $row_height}]
+    puts "moved $first next to $second"
+  }
+}
+
+# 2. each hardened block's chain first in its top chain: the port scan_in[k]
+# drives the block's scan input, as in the RTL, and the block's scan output
+# the top flops that the chain went through before it. The placement stage
+# stitched the top flops first; equivalence checking compares the blocks'
+# inputs, which must then be the RTL's ports.
+proc through_buffers {net} {
+  # the one load at the end of a run of buffers from net, and the net it is on
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set ports [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? $bterm : [continue]}}]
+    if {[llength $loads] != 1 || [llength $ports] > 0} {
+      error "[$net getName] does not lead on to one load"
+    }
+    set load [lindex $loads 0]
+    if {![regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} {
+      return [list $net $load]
+    }
+    set net [[[$load getInst] findITerm Y] getNet]
+  }
+}
+proc first_load {net} {
+  # the one load of net, an instance pin or a port
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lappend loads {*}[$net getBTerms]
+  if {[llength $loads] != 1} {
+    error "[$net getName] has [llength $loads] loads, not one"
+  }
+  return [lindex $loads 0]
+}
+set chain 0
+foreach block_name $hard_blocks {
+  set lengths [read [open build/$block_name/scan_chains.txt]]
+  set names [lsort -dictionary [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $block_name ? [$inst getName] : [continue]}}]]
+  foreach name $names {
+    set inst [$block findInst $name]
+    for {set bit 0} {$bit < [llength $lengths]} {incr bit} {
+      set block_in [$inst findITerm "scan_in\[$bit\]"]
+      set block_out [$inst findITerm "scan_out\[$bit\]"]
+      set port [$block findBTerm "scan_in\[$chain\]"]
+      lassign [through_buffers [$port getNet]] port_net first_si
+      if {[$first_si getInst] eq $inst} {
+        puts "scan chain $chain already starts with $name"
+        incr chain
+        continue
+      }
+      if {[[$first_si getMTerm] getName] ne "SI"} {
+        error "scan_in\[$chain\] leads to [[$first_si getInst] getName], not a scan input"
+      }
+      set last_net [$block_in getNet]
+      set out_net [$block_out getNet]
+      set out_load [first_load $out_net]
+      $block_in disconnect
+      $block_in connect $port_net
+      $first_si disconnect
+      $first_si connect $out_net
+      $out_load disconnect
+      $out_load connect $last_net
+      puts "scan chain $chain: $name scan_in\[$bit\] first, then [[$first_si getInst] getName] and on"
+      incr chain
+    }
+  }
+}
+
+# 3. SRAM clock pins no more than sram_clock_window below the median of the
+# register clock pins: an SRAM clocked early adds to the spread that the
+# skew limit bounds. Delay buffers go ahead of the SRAM's own clock buffer,
+# as many as the deficit over one buffer's delay; their count is fixed from
+# the extracted arrival before any insertion, since the nets that an
+# insertion makes have no extracted wires to time the next one by.
+set sram_clock_window 30.0
+set delay_master BUFx4_ASAP7_75t_L
+set delay_ps 12.0
+set arrivals [lsort -real [lmap pin [all_registers -edge_triggered -clock_pins] {get_property $pin arrival_max_rise}]]
+set registers_median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin "[$inst getName]/clk"
+  set clock_buffer [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$clock_buffer eq "NULL"} {
+    error "$pin has no driver"
+  }
+  set buffer_inst [$clock_buffer getInst]
+  lassign [$buffer_inst getLocation] x y
+  set arrival [clock_arrival_ps $pin]
+  set deficit [expr {$registers_median - $sram_clock_window - $arrival}]
+  set count [expr {$deficit > 0 ? min(6, int(ceil($deficit / $delay_ps))) : 0}]
+  for {set added 1} {$added <= $count} {incr added} {
+    set name [$buffer_inst getName]_delay_$added
+    insert_buffer -buffer_cell $delay_master -load_pins [get_pins [$buffer_inst getName]/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+  }
+  puts [format "%s clock at %.1f ps, registers' median %.1f ps: %d delay buffers" \
+    $pin $arrival $registers_median $count]
+}
+
+# 4. slew and load with a margin, then setup at the slow corner and hold at
+# the fast one. Every cell placed now goes where fill was, under wires that
+# the router must move: the margins are small so that few cells are added.
+repair_design -slew_margin 10 -cap_margin 10
+report_check_types -max_slew -max_capacitance -violators
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use
+repair_timing -setup -setup_margin 8 -repair_tns 100
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -hold -hold_margin 6
+report_state "after the repairs, before routing"
+
+# legalise only what changed: the rest is locked around the placer
+set changed_cells {}
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && \
+      [dict get $before_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  } else {
+    lappend changed_cells $inst
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# a net whose cells changed or moved, or that gained or lost pins, is routed
+# again; its old wires go
+set rerouted [dict create]
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
+    dict set rerouted $name $net
+  }
+}
+foreach net [dict values $rerouted] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $changed_cells] new, resized or moved cells, [dict size $rerouted] nets routed again"
+
+global_route -end_incremental -congestion_report_file $build/reports/7_eco_congestion.rpt
+report_design_area
+write_db $build/7_eco_placed.odb.tmp
+file rename -force $build/7_eco_placed.odb.tmp $build/7_eco_placed.odb

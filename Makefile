@@ -31,6 +31,18 @@ endef
 
 openroad = DESIGN=$(1) $(3) openroad -threads $(THREADS) -no_init -no_splash -exit flow/$(2).tcl
 
+# one ECO round on $(1)'s routed database $(2), written as $(3), with setup
+# and hold margins $(4) and $(5) in ps. The first round restitches and
+# repairs with parasitics that predate its edits; the second repairs what
+# the first's rerouting left, with the margins that that step took.
+define eco_round
+	$(call run,$(1),$(3)_extract,$(call openroad,$(1),eco_extract,ECO_FROM=$(2)))
+	$(call run,$(1),$(3),$(call openroad,$(1),eco,ECO_FROM=$(2) ECO_TO=$(3) ECO_SETUP_MARGIN=$(4) ECO_HOLD_MARGIN=$(5)))
+	@grep -E '^(==|worst slack|tns|ECO:|Design area)' build/$(1)/logs/$(3).log
+	$(call run,$(1),$(3)_route,$(call openroad,$(1),eco_route,ECO_TO=$(3)))
+	@grep -E '^(Design area)' build/$(1)/logs/$(3)_route.log
+endef
+
 # one level: $(1) target prefix, $(2) design, $(3) RTL files, $(4) SDC files, $(5) views of hard
 # blocks, $(6) layouts of hard blocks, $(7) the routed database that the final stage reads:
 # 7_route, or 7_eco where the level has an ECO stage on its routed database
@@ -89,11 +101,8 @@ build/$(2)/7_route.odb: build/$(2)/7_route.hash
 build/$(2)/7_eco.hash: build/$(2)/7_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl $(4) flow/load.tcl flow/$(2).tcl $(5) FORCE
 	$$(call hash)
 build/$(2)/7_eco.odb: build/$(2)/7_eco.hash
-	$$(call run,$(2),7_eco_extract,$$(call openroad,$(2),eco_extract))
-	$$(call run,$(2),7_eco,$$(call openroad,$(2),eco))
-	@grep -E '^(==|worst slack|tns|ECO:|Design area)' build/$(2)/logs/7_eco.log
-	$$(call run,$(2),7_eco_route,$$(call openroad,$(2),eco_route))
-	@grep -E '^(Design area)' build/$(2)/logs/7_eco_route.log
+	$$(call eco_round,$(2),7_route,7_eco_1,8,6)
+	$$(call eco_round,$(2),7_eco_1,7_eco,15,8)
 
 build/$(2)/8_final.hash: build/$(2)/$(7).odb flow/final.tcl flow/stream.py $(4) flow/load.tcl \
     flow/$(2).tcl $(5) $(6) FORCE

@@ -1,4 +1,5 @@
-# ECO on the routed database, second of three sessions: timed with its own
+# ECO on a routed database (ECO_FROM, written as ECO_TO), second of three
+# sessions a round: timed with its own
 # extracted wires at both corners, the last misses are repaired, only new,
 # resized and moved cells are legalised, and the nets whose pins changed lose
 # their wires and get new guides. eco_route.tcl routes them in a session of
@@ -6,7 +7,9 @@
 # would come on top of the router's memory.
 set corners {SS FF}
 source flow/load.tcl
-read_db $build/7_route.odb
+set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
+read_db $build/$eco_from.odb
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -18,7 +21,7 @@ set block [ord::get_db_block]
 
 # the routed wires' parasitics from eco_extract.tcl, read for each corner
 foreach scene $corners {
-  read_spef -corner $scene $build/7_eco_routed.spef
+  read_spef -corner $scene $build/$eco_from.spef
 }
 
 set ::clock_tree_built 1
@@ -70,7 +73,12 @@ if {[dict exists $adjacent_pairs $design]} {
       error "synchronizer stage $first or $second not found"
     }
     lassign [$second_inst getLocation] x y
+    lassign [$first_inst getLocation] first_x first_y
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    if {abs($first_x - $x) + abs($first_y - $y) <= 4 * $row_height} {
+      puts "$first is already next to $second"
+      continue
+    }
     $first_inst setLocation $x [expr {$y + $row_height}]
     puts "moved $first next to $second"
   }
@@ -174,15 +182,15 @@ foreach inst [$block getInsts] {
 }
 
 # 4. slew and load with a margin, then setup at the slow corner and hold at
-# the fast one. Every cell placed now goes where fill was, under wires that
-# the router must move: the margins are small so that few cells are added.
+# the fast one, with the round's margins (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN
+# in ps) for the step to the rerouted wires
 repair_design -slew_margin 10 -cap_margin 10
 report_check_types -max_slew -max_capacitance -violators
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
-repair_timing -setup -setup_margin 8 -repair_tns 100
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 report_state "after the repairs, before routing"
 
 # legalise only what changed: the rest is locked around the placer
@@ -236,5 +244,5 @@ puts "ECO: [llength $changed_cells] new, resized or moved cells, [dict size $rer
 
 global_route -end_incremental -congestion_report_file $build/reports/7_eco_congestion.rpt
 report_design_area
-write_db $build/7_eco_placed.odb.tmp
-file rename -force $build/7_eco_placed.odb.tmp $build/7_eco_placed.odb
+write_db $build/${eco_to}_placed.odb.tmp
+file rename -force $build/${eco_to}_placed.odb.tmp $build/${eco_to}_placed.odb

@@ -1,9 +1,10 @@
-# ECO on the routed database, first of three sessions: the routed wires'
-# parasitics for eco.tcl. Extraction drops the router's patches from the
+# ECO on a routed database (ECO_FROM), first of three sessions a round: the
+# routed wires' parasitics for eco.tcl. Extraction drops the router's patches from the
 # database in memory, so the session that edits the database must not
 # extract; this one writes only the SPEF.
 source flow/load.tcl
-read_db $build/7_route.odb
+set eco_from $::env(ECO_FROM)
+read_db $build/$eco_from.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_eco_routed.spef.tmp
-file rename -force $build/7_eco_routed.spef.tmp $build/7_eco_routed.spef
+write_spef $build/$eco_from.spef.tmp
+file rename -force $build/$eco_from.spef.tmp $build/$eco_from.spef

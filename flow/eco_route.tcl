@@ -1,11 +1,12 @@
-# ECO on the routed database, third session: detailed routing along the
+# ECO on a routed database, third session a round: detailed routing along the
 # guides that eco.tcl left, and fill in the gaps again. Routing only the
 # nets that eco.tcl changed stopped five minutes in with DRT-1231 (a scan
 # enable pin of an untouched flop without an access point, run r08), so
 # every signal net loses its wires here and is routed again along its
 # guide, as the router did in the route stage.
 source flow/load.tcl
-read_db $build/7_eco_placed.odb
+set eco_to $::env(ECO_TO)
+read_db $build/${eco_to}_placed.odb
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -36,5 +37,5 @@ check_placement -verbose
 global_connect
 
 report_design_area
-write_db $build/7_eco.odb.tmp
-file rename -force $build/7_eco.odb.tmp $build/7_eco.odb
+write_db $build/$eco_to.odb.tmp
+file rename -force $build/$eco_to.odb.tmp $build/$eco_to.odb

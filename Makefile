@@ -158,12 +158,15 @@ check-power-sources: build/l2tlb/4_pdn.odb
 .PHONY: power-sources check-power-sources
 
 # every scan chain of the routed bank, and of the routed top with the banks'
-# final netlists inside, shifts a pattern through
+# final netlists inside, shifts a pattern through; the netlists are read as
+# they are, and no stage is rebuilt for it
 check-scan: check-scan-bank check-scan-top
-check-scan-bank: build/l2tlb_bank/8_final.v
+check-scan-bank:
+	@test -s build/l2tlb_bank/8_final.v || { echo "SCAN FAIL: no final bank netlist"; exit 1; }
 	python3 scripts/scan_shift.py build/l2tlb_bank/8_final.v build/l2tlb_bank/scan_chains.txt \
 	  build/l2tlb_bank/scan --models sim/fakeram_256x128.v
-check-scan-top: build/l2tlb/8_final.v build/l2tlb_bank/8_final.v
+check-scan-top:
+	@test -s build/l2tlb/8_final.v || { echo "SCAN FAIL: no final top netlist"; exit 1; }
 	python3 scripts/scan_shift.py build/l2tlb/8_final.v build/l2tlb/scan_chains.txt build/l2tlb/scan \
 	  --top l2tlb --models build/l2tlb_bank/8_final.v sim/fakeram_256x128.v sim/fakeram7_64x256.v
 .PHONY: check-scan check-scan-bank check-scan-top

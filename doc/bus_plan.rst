@@ -19,10 +19,11 @@ only on M7.
 Buses
 -----
 
-Slack is the worst of each bus in ps, in ``func`` mode, from flat trial 1
-(described below). The routed top's figures, from flat timing in run r07,
-are listed in that run's record; this table takes them at the next
-update.
+Slack is the worst of each bus in ps, in ``func`` mode, from flat timing
+of the routed top after its ECO stage (run r08, ``make flat``: both
+levels' final netlists and extracted parasitics). The scan row is from
+flat trial 1 (described below), in ``shift`` mode. Timing through the
+SRAMs rests on their typical-only views, so these figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -41,65 +42,65 @@ update.
      - 4 x 82
      - 202 to 252
      - M5 and M7 pins on the north and south edges, M2 to M7 in the spine
-     - 123.7
-     - -42.6
-     - 359.1
-     - -32.8
+     - 162.5
+     - 29.6
+     - 334.8
+     - 9.9
    * - Core response
      - port response FIFOs to ``core<p>_rsp_*`` pins; ready back
      - 4 x 66
      - 202 to 252
      - M5 and M7 pins on the north and south edges, M2 to M7 in the spine
-     - 31.6
-     - -27.3
-     - 297.6
-     - -8.7
+     - 127.7
+     - 78.7
+     - 341.9
+     - 23.1
    * - Issue
      - issue registers to the bank input registers
      - 4 x 122
      - 125 to 191
      - M2 to M7 in the spine, M4 at the bank pins
-     - 120.6
-     - 234.7
-     - 536.2
-     - 112.0
+     - 439.8
+     - 131.1
+     - 704.1
+     - 46.9
    * - Result
      - bank result registers to the port response FIFOs and miss FIFOs
      - 4 x 49
      - 125 to 191
      - M2 to M7 in the spine, M4 at the bank pins
-     - 99.1
-     - 75.5
-     - 491.4
-     - 32.9
+     - 35.5
+     - 264.2
+     - 453.5
+     - 148.3
    * - 2 MiB array inputs
      - issue registers and the merge's key copy to the 2 MiB array
      - 4 x 103
      - 174 to 222
      - M2 to M7 in the spine, M4 at the SRAM pins
-     - 36.8
-     - -33.3
-     - 443.3
-     - -40.8
+     - 138.2
+     - 41.3
+     - 542.0
+     - 12.1
    * - 2 MiB array outputs
      - 2 MiB result registers to the port response FIFOs and miss FIFOs
      - 4 x 40
      - 174 to 222
      - M2 to M7 in the spine, M4 at the SRAM pins
-     - 24.8
-     - 12.8
-     - 421.4
-     - -24.7
+     - 68.6
+     - 55.3
+     - 469.8
+     - 21.7
    * - Walker request
      - walker interface to ``walker_req_*`` pins; ready back
      - 82
      - 204 to 209
      - M4 and M6 pins on the east edge, M2 to M7 in the channel between
        ``u_bank1`` and ``u_bank3``
-     - -37.4
-     - 14.8
-     - 153.6
-     - 21.3
+     - 2.3
+     - 104.9
+     - 170.0
+     - 57.0
    * - Walker packet
      - ``walker_pkt_*`` pins through the feedthrough of ``u_bank1`` to the
        walker interface; ready back
@@ -107,21 +108,22 @@ update.
      - 218 to 258, 147 of them inside ``u_bank1``
      - M4 and M6 pins on the east edge, M2 to M6 in ``u_bank1``, M2 to M7
        in the spine
-     - 1.8
-     - 53.3
-     - 126.9
-     - 27.4
+     - 50.5
+     - 67.3
+     - 196.2
+     - 31.8
    * - Reset
      - reset distribution register to each bank's local reset register
      - 4 x 1
      - 125 to 191
      - M2 to M7 in the spine, M4 at the bank pins
-     - 159.3
-     - 501.2
-     - 500.9
-     - 275.4
+     - 428.1
+     - 313.9
+     - 690.7
+     - 157.4
    * - Scan
-     - top chain flops to each bank's four chains and back
+     - ``scan_in`` pins to each bank's four chains, and on to top chain
+       flops (the order since run r08)
      - 4 x 8
      - 125 to 191
      - M2 to M7 in the spine, M4 at the bank pins
@@ -189,27 +191,27 @@ the arrays' cells, ``g_lane*.u_array2m.*``, at either end of the path.
    * - Bus
      - Paths
    * - Core request
-     - from ``core*_req_valid`` and ``core*_req_data*``; to ``core*_req_ready``
+     - 162.5
    * - Core response
-     - to ``core*_rsp_valid`` and ``core*_rsp_data*``; from ``core*_rsp_ready``
+     - 127.7
    * - Issue
-     - through ``u_bank*/issue_*``
+     - 439.8
    * - Result
-     - through ``u_bank*/result_*``
+     - 35.5
    * - 2 MiB array inputs
-     - from any other register to the data pins of the arrays' registers
+     - 138.2
        and the arrays' SRAM inputs (``*_in*``)
    * - 2 MiB array outputs
-     - from the arrays' registers and SRAMs to the data pins of any other
+     - 68.6
        register
    * - Walker request
-     - to ``walker_req_valid`` and ``walker_req_data*``; from
+     - 2.3
        ``walker_req_ready``
    * - Walker packet
-     - from ``walker_pkt_valid`` and ``walker_pkt_data*`` through
+     - 50.5
        ``u_bank1/feed_in*``; to ``walker_pkt_ready``
    * - Reset
-     - through ``u_bank*/rst_n``
+     - 428.1
    * - Scan, shift only
      - through ``u_bank*/scan_in*``; through ``u_bank*/scan_out*``
 

@@ -74,18 +74,24 @@ First review
      - 20 top chains (16 through one bank chain each, 4 of top flops only),
        at most 1,500 flops each, balanced within 10%; counts at the first
        synthesis replace the estimates.
-     - first synthesis of both levels (runs/); floorplan check
+     - first synthesis of both levels (runs/); floorplan check (20
+       chains of 1,482 to 1,483 flops); every chain shifts a pattern
+       through the final netlists of both levels (``make check-scan``,
+       runs/r08)
    * - DR-8
      - The clock budget had no margin for the SRAM lead and the trunk.
      - medium
      - SRAM clock pins balanced with the flops; insertion 280 ps to the
        bank pins and 250 ps inside; skew 40 + 40 ps with 20 ps kept.
-     - runs/r04 and r05: bank latency 204 ps mean at SS, skew 48.6 ps
-       (over the 40 ps budget, a listed miss); SRAM hold at least 6.3 ps
-       at FF in the bank alone; bank clock pins at 269 to 270 ps, top
-       registers balanced to the banks' within 10 ps at the tree stage,
-       but spread from 414 to 631 ps (insertion and skew misses, open);
-       flat report not yet run on a routed top
+     - runs/r04: bank latency 204 ps mean at SS, skew 48.6 ps (over
+       the 40 ps budget, a listed miss), SRAM hold at least 6.3 ps at FF
+       in the bank alone. runs/r08 (``make clock-report``, flat, routed
+       top after the ECO stage): insertion 475.8 ps at SS and 317.6 ps
+       at FF, skew 89.5 and 75.1 ps (limit 100), bank clock pins at most
+       261.6 ps within 13.9 ps, SRAM hold at least 6.2 ps at FF with hold
+       buffers at the top SRAMs' inputs (the lane 3 write enable was
+       -13.3 ps in r07); the early lane 1 SRAM clock (368.6 ps, fed from
+       bank 2's branch) was delayed by the ECO stage
    * - DR-9
      - The bank's middle band could not hold the valid and LRU arrays.
      - medium
@@ -99,17 +105,22 @@ First review
        only the request bus and ``walker_pkt_ready`` use the east channel.
      - top pin placement (runs/r02, r05); the feedthrough takes 134 ps of
        its 150 ps in the routed bank (r04); the first top global route
-       failed on buffers added to these ports (r05, fixed); flat timing of
-       the whole path not yet run on a routed top
+       failed on buffers added to these ports (r05, fixed by leaving the
+       ports unbuffered at the top); flat timing of the routed top (r08):
+       the walker packet bus +50.5 ps setup at SS, +31.8 ps hold at FF;
+       each of the 129 ports meets one buffer inside the bank
+       (``make check-port-buffers``), which sign-off's port_buffers item
+       does not see (a ``tool:`` row in signoff/pending)
    * - DR-11
      - The IR-drop case counted each SRAM at about 4.3 mW.
      - medium
      - Sign-off reads SRAM Liberty copies without internal power and adds
        1.5 mW for each SRAM.
      - bank sign-off (runs/r04): run-time SRAM views without internal
-       power (scripts/macro_lib.py), 15.7 mW and 0.43% static drop; the
-       top's bump sites feed its IR analysis (signoff/l2tlb.power.toml),
-       not yet run on a routed top
+       power (scripts/macro_lib.py), 15.7 mW and 0.43% static drop; top
+       sign-off (runs/r08) with the bump sites as sources
+       (signoff/l2tlb.power.toml): 83.3 mW at TT, static drop 1.43%
+       against 2% (estimates: the SRAMs have typical views only)
 
 Second review
 -------------

@@ -209,7 +209,9 @@ buffers an input is kept beside the SRAM pins.
 
 Full scan uses SDFH flops swapped in by the flow. The top has 20 chains:
 16 pass through one bank chain each and take a share of the top's flops,
-and 4 hold top flops only. Chains are balanced within 10% and at most 1,500
+and 4 hold top flops only. Chain k (k below 16) enters bank k / 4 at its
+``scan_in[k mod 4]`` straight from the ``scan_in[k]`` pin, as the RTL
+connects them, and goes on through its top flops to ``scan_out[k]``. Chains are balanced within 10% and at most 1,500
 flops long. ``scan_en`` drives the test enable of every clock gate. Clock
 gates cover the valid and LRU arrays by set group, the miss-queue and FIFO
 entries, the 1 GiB entries and the configuration registers.

@@ -101,6 +101,16 @@ routing. Figures that rest on the SRAMs' typical-only views
      - 0 router violations; DRC not run
      - 408.24 x 403.92 um die
 
+   * - r08-top-eco
+     - l2tlb
+     - ECO stage, final, full sign-off, flat timing
+     - +4.2 (sign-off); -3.1 (flat)
+     - 0 (sign-off); -3.1 (flat)
+     - +4.7 (sign-off); +5.0 (flat, FF)
+     - 0
+     - pass (sign-off drc and lvs)
+     - 408.24 x 403.92 um die, 80.8% with the macros
+
 Records:
 
 - `r01-first-synthesis.rst`
@@ -110,3 +120,4 @@ Records:
 - `r05-top-clock-and-first-route.rst`
 - `r06-walker-skid-and-top-route.rst`
 - `r07-top-routed.rst`
+- `r08-top-eco.rst`

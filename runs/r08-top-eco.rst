@@ -154,6 +154,14 @@ register bits 10:9, the walker's ``fill_valid_q`` and ``freeze_q``), passed
 on this one, 6 of 6; why the same synthesised netlist proved here and
 not there was not studied.
 
+The whole run again with the pending rows brought up to date
+(``signoff run signoff/l2tlb.toml``, 12 cores, 47 minutes):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN l2tlb (not signed off): 29 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults
+
 Figures of the top from sign-off: setup +4.2 ps and hold +4.7 ps (all
 modes and corners, bank views), clock latency 400.8 ps at SS, skew 83.8 ps, clock slew 56.7 ps, static IR drop 1.42% on VDD and 1.43% on VSS
 (9.98 mV, limit 2%) from the 96 bump sites of each rail, power 83.3 mW at

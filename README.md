@@ -10,11 +10,16 @@ each) and four 64x256 SRAMs, 36 macros in all.
 
 ![routed top level](runs/l2tlb_route.png)
 
-**Status: not signed off (SIGNOFF OPEN expected, see below).** The bank partition is signed off: `signoff run
+**Status: not signed off. Top: SIGNOFF OPEN (29 checks passed, electrical open on a `tool:` row); bank: SIGNOFF PASS.** The bank partition is signed off: `signoff run
 signoff/l2tlb_bank.toml` printed SIGNOFF PASS again on this RTL (28
 checks; record row from runs/r04 in runs/signoff.csv). The top, after the
 ECO stage of run r08, went through its first full sign-off, `signoff run
-signoff/l2tlb.toml --record` (runs/r08): every check passed but electrical, whose port_buffers item counts a bank pin as logic (a `tool:` row in `signoff/pending`, with an own check standing in), and slack, which failed only on a pending row of r07 that nothing failed under any more (removed). Flat timing across
+signoff/l2tlb.toml --record` (runs/r08), and again with the pending rows brought up to date,
+`signoff run signoff/l2tlb.toml`: SIGNOFF OPEN, 29 checks passed (DRC,
+LVS, routing, IR drop, timing in both modes at three corners, equiv, rtl,
+gatesim, bench, coverage, mutants and the rest); open is electrical, whose
+port_buffers item counts a bank pin as logic (a `tool:` row in
+`signoff/pending`, with an own check standing in). Flat timing across
 both levels (`make flat`, run r08) misses by 3.1 ps of setup at SS on one
 path, a scan input of bank 3 in `func` mode; the flat clock report
 passes at both corners. Figures below come from the runs named, made on

@@ -7,7 +7,9 @@ import re
 import sys
 
 SUPPLIES = {"VDD", "VSS"}
-KINDS = ("setup", "hold", "clock_to_output")
+KINDS = ("setup", "hold", "clock_to_output", "through")
+# kinds that a design may lack: a block without an input-to-output path
+OPTIONAL_KINDS = {"through"}
 
 
 def fail(message):
@@ -93,7 +95,7 @@ def read_liberty(path):
             kind, name = group.groups()
             stack.append(kind)
             if kind == "pin":
-                pin = pins.setdefault(name, {"direction": None, "timing": []})
+                pin = pins.setdefault(name, {"direction": None, "capacitance": 0.0, "timing": []})
             elif kind == "timing" and pin is not None:
                 timing = {"related_pin": None, "type": None, "tables": {}}
                 pin["timing"].append(timing)
@@ -107,6 +109,11 @@ def read_liberty(path):
                 timing["related_pin" if key == "related_pin" else "type"] = value.strip()
             elif pin is not None and timing is None and key == "direction":
                 pin["direction"] = value.strip()
+            elif pin is not None and timing is None and key == "capacitance":
+                try:
+                    pin["capacitance"] = float(value)
+                except ValueError:
+                    fail(f"{path} line {number}: unreadable capacitance '{value}'")
         numbers = re.match(r'\s*(index_1|values)\s*\(\s*"([^"]*)"\s*\)\s*;', line)
         if numbers and table is not None:
             try:
@@ -126,12 +133,17 @@ def read_liberty(path):
                 table = None
     if stack:
         fail(f"{path}: {len(stack)} groups left open")
+    variables = set(re.findall(r"^\s*variable_\d+\s*:\s*(\w+)\s*;", text, flags=re.M))
+    if variables - {"total_output_net_capacitance"}:
+        fail(f"{path}: tables indexed by {sorted(variables)}, not the output load alone")
     if not pins:
         fail(f"{path}: no pins")
     return pins
 
 
 def view_value(path, table, load):
+    """The table at a load, as the timer reads it: linear between the two
+    nearest points, and along the end segment beyond them."""
     values = table["values"]
     index = table["index"]
     if values is None:
@@ -140,23 +152,30 @@ def view_value(path, table, load):
         if index is not None or len(values) != 1:
             fail(f"{path}: expected a scalar, found {len(values)} values")
         return values[0]
-    if len(index) != len(values):
-        fail(f"{path}: {len(index)} table points but {len(values)} values")
-    for point, value in zip(index, values):
-        if abs(point - load) < 1e-3:
-            return value
-    fail(f"{path}: no table point at {load:g} fF in {index}")
+    if len(index) != len(values) or len(index) < 2:
+        fail(f"{path}: {len(index)} table points and {len(values)} values")
+    if any(b <= a for a, b in zip(index, index[1:])):
+        fail(f"{path}: table points not rising in {index}")
+    segment = 0
+    while segment < len(index) - 2 and load > index[segment + 1]:
+        segment += 1
+    x0, x1 = index[segment], index[segment + 1]
+    y0, y1 = values[segment], values[segment + 1]
+    return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
 
 
 def view_arcs(pins):
     arcs = {}
     for name, pin in pins.items():
         for timing in pin["timing"]:
-            kind = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "clock_to_output"}.get(timing["type"])
+            kind = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "clock_to_output",
+                    "combinational": "through"}.get(timing["type"])
             if kind is None:
                 continue
             for table_name, table in timing["tables"].items():
                 edge = "rise" if table_name in ("cell_rise", "rise_constraint") else "fall"
+                if (kind, name, edge) in arcs:
+                    fail(f"{name}: more than one {kind} {edge} arc; the check compares one an output")
                 arcs[(kind, name, edge)] = table
     return arcs
 
@@ -171,25 +190,27 @@ def bit_pins(names):
 def read_flat(path):
     ports = {}
     arcs = {}
-    corner = None
+    corner = design = None
     for number, line in enumerate(read_text(path).splitlines(), 1):
         fields = line.split()
         try:
             if fields[0] == "corner" and len(fields) == 2:
                 corner = fields[1]
+            elif fields[0] == "design" and len(fields) == 2:
+                design = fields[1]
             elif fields[0] == "port" and len(fields) == 3:
                 ports[fields[1]] = fields[2]
             elif fields[0] in ("setup", "hold") and len(fields) == 4:
                 arcs[(fields[0], fields[1], fields[2])] = (float(fields[3]), None)
-            elif fields[0] == "clock_to_output" and len(fields) == 5:
+            elif fields[0] in ("clock_to_output", "through") and len(fields) == 5:
                 arcs[(fields[0], fields[1], fields[2])] = (float(fields[4]), float(fields[3]))
             else:
                 raise ValueError
         except (ValueError, IndexError):
             fail(f"{path} line {number}: cannot parse '{line}'")
-    if corner is None or not ports:
-        fail(f"{path}: no corner or no ports")
-    return corner, ports, arcs
+    if corner is None or design is None or not ports:
+        fail(f"{path}: no design, corner or ports")
+    return f"{design} {corner}", ports, arcs
 
 
 def read_pin_table(path):
@@ -270,7 +291,10 @@ def compare(args):
         compared = collections.defaultdict(list)
         for key in sorted(set(tables) & set(flat)):
             flat_value, load = flat[key]
-            modelled = view_value(view_path, tables[key], load)
+            # the timer adds an output pin's own capacitance (the wire
+            # inside the block) to the port's load before it reads the table
+            net_load = None if load is None else load + pins[key[1]]["capacitance"]
+            modelled = view_value(view_path, tables[key], net_load)
             difference = modelled - flat_value
             compared[key[0]].append((difference, key, load))
             if details:
@@ -279,6 +303,9 @@ def compare(args):
                       f"difference {difference:+.1f} {mark}", file=details)
         for kind in KINDS:
             rows = compared[kind]
+            if not rows and kind in OPTIONAL_KINDS:
+                print(f"INFO {corner} {kind}: no arc in the view or in flat timing")
+                continue
             if not rows:
                 print(f"FAIL {corner} {kind}: no arc to compare")
                 status = 1

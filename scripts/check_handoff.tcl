@@ -96,6 +96,7 @@ proc ps {seconds} {
 }
 
 set found [open $table w]
+puts $found "design $design"
 puts $found "corner $corner"
 foreach port [get_ports *] {
   puts $found "port [get_full_name $port] [get_property $port direction]"
@@ -132,7 +133,9 @@ foreach port $inputs {
   }
 }
 
-# clock to output: the latest arrival from a register or SRAM
+# clock to output: the latest arrival from a register or SRAM; through: the
+# longest delay from an input port, such as a feedthrough's, less the
+# input's own arrival
 foreach port [all_outputs] {
   set name [get_full_name $port]
   if {![dict exists $output_loads $name]} {
@@ -140,18 +143,24 @@ foreach port [all_outputs] {
   }
   foreach rf {rise fall} {
     set worst ""
+    set through ""
     foreach end [find_timing_paths -${rf}_to $port -path_delay max -group_path_count 8 -endpoint_path_count 8] {
-      set start [[[$end path] start_path] pin]
-      if {[$start is_top_level_port]} {
-        continue
-      }
+      set start [[$end path] start_path]
       set arrival [$end data_arrival_time]
-      if {$worst eq "" || $arrival > $worst} {
+      if {[[$start pin] is_top_level_port]} {
+        set delay [expr {$arrival - [$start arrival]}]
+        if {$through eq "" || $delay > $through} {
+          set through $delay
+        }
+      } elseif {$worst eq "" || $arrival > $worst} {
         set worst $arrival
       }
     }
     if {$worst ne ""} {
       puts $found "clock_to_output $name $rf [dict get $output_loads $name] [ps $worst]"
+    }
+    if {$through ne ""} {
+      puts $found "through $name $rf [dict get $output_loads $name] [ps $through]"
     }
   }
 }

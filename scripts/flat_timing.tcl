@@ -37,8 +37,11 @@ if {$design eq "l2tlb"} {
 } else {
   fail "DESIGN is l2tlb or l2tlb_bank, not $design"
 }
-if {$corner ni {SS FF}} {
-  fail "CORNER is SS or FF, not $corner"
+# sign-off's corners; a script that only loads the design, such as the
+# hand-off's views, may add the typical one
+set flat_corners [expr {[info exists ::flat_corners] ? $::flat_corners : {SS FF}}]
+if {$corner ni $flat_corners} {
+  fail "CORNER is one of $flat_corners, not $corner"
 }
 if {$mode ni {func shift}} {
   fail "MODE is func or shift, not $mode"

@@ -45,26 +45,34 @@ $(addprefix $(HANDOFF_DIR)/,$(handoff_sdc)): $(HANDOFF_DIR)/%: constraints/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# the top's views, one corner a session and one session at a time, each
-# with the bank's views of its corner from the hand-off
-handoff_views_inputs := $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.spef scripts/handoff_views.tcl flow/load.tcl \
-  flow/l2tlb.tcl constraints/l2tlb.func.sdc
+# the top's views: Liberty from flat timing, one corner a session and one
+# session at a time; the LEF abstract from the routed database
+handoff_views_inputs := $(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.spef $(BANK_BUILD)/8_final.v \
+  $(BANK_BUILD)/8_final.spef scripts/handoff_views.tcl scripts/flat_timing.tcl flow/l2tlb.tcl flow/l2tlb_bank.tcl \
+  constraints/l2tlb.func.sdc
 
 define handoff_views
 	@mkdir -p $(HANDOFF_WORK)/logs
-	@echo "handoff: top views $(1), log in $(HANDOFF_WORK)/logs/views_$(1).log"
-	@DESIGN=l2tlb BUILD=$(TOP_BUILD) CORNER=$(1) BANK_VIEWS=$(HANDOFF_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-	  openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit scripts/handoff_views.tcl \
+	@echo "handoff: top Liberty $(1), log in $(HANDOFF_WORK)/logs/views_$(1).log"
+	@HANDOFF_STEP=lib DESIGN=l2tlb CORNER=$(1) MODE=func HANDOFF_DIR=$(HANDOFF_DIR) OUT=$(HANDOFF_WORK)/views \
+	  TOP_NETLIST=$(TOP_BUILD)/8_final.v TOP_SPEF=$(TOP_BUILD)/8_final.spef \
+	  BANK_NETLIST=$(BANK_BUILD)/8_final.v BANK_SPEF=$(BANK_BUILD)/8_final.spef \
+	  sta -threads $(HANDOFF_THREADS) -no_init -no_splash -exit scripts/handoff_views.tcl \
 	  > $(HANDOFF_WORK)/logs/views_$(1).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/logs/views_$(1).log; false; }
+	@test -s $(HANDOFF_DIR)/l2tlb_$(1).lib || { echo "FAIL handoff: no $(HANDOFF_DIR)/l2tlb_$(1).lib"; false; }
 endef
 
-$(HANDOFF_DIR)/l2tlb_SS.lib: $(handoff_views_inputs) $(HANDOFF_DIR)/l2tlb_bank_SS.lib
+$(HANDOFF_DIR)/l2tlb.lef: $(TOP_BUILD)/8_final.odb scripts/handoff_views.tcl flow/load.tcl flow/l2tlb.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	@echo "handoff: top LEF, log in $(HANDOFF_WORK)/logs/views_lef.log"
+	@HANDOFF_STEP=lef DESIGN=l2tlb BUILD=$(TOP_BUILD) CORNER=SS HANDOFF_DIR=$(HANDOFF_DIR) \
+	  openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit scripts/handoff_views.tcl \
+	  > $(HANDOFF_WORK)/logs/views_lef.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/logs/views_lef.log; false; }
+$(HANDOFF_DIR)/l2tlb_SS.lib: $(handoff_views_inputs)
 	$(call handoff_views,SS)
-$(HANDOFF_DIR)/l2tlb.lef: $(HANDOFF_DIR)/l2tlb_SS.lib
-	@test -s $@
-$(HANDOFF_DIR)/l2tlb_TT.lib: $(handoff_views_inputs) $(HANDOFF_DIR)/l2tlb_bank_TT.lib | $(HANDOFF_DIR)/l2tlb_SS.lib
+$(HANDOFF_DIR)/l2tlb_TT.lib: $(handoff_views_inputs) | $(HANDOFF_DIR)/l2tlb_SS.lib
 	$(call handoff_views,TT)
-$(HANDOFF_DIR)/l2tlb_FF.lib: $(handoff_views_inputs) $(HANDOFF_DIR)/l2tlb_bank_FF.lib | $(HANDOFF_DIR)/l2tlb_TT.lib
+$(HANDOFF_DIR)/l2tlb_FF.lib: $(handoff_views_inputs) | $(HANDOFF_DIR)/l2tlb_TT.lib
 	$(call handoff_views,FF)
 
 $(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(handoff_files)) FORCE
@@ -100,12 +108,25 @@ $(HANDOFF_WORK)/flat_%.txt: $(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.spef $(B
 	  > $(HANDOFF_WORK)/logs/flat_$*.log 2>&1 || { tail -n 5 $(HANDOFF_WORK)/logs/flat_$*.log; exit 1; }
 	@mv $@.tmp $@
 
+# the bank's Liberty against flat timing of the bank alone, the same way
+$(HANDOFF_WORK)/bank_flat_%.txt: $(BANK_BUILD)/8_final.v $(BANK_BUILD)/8_final.spef scripts/check_handoff.tcl \
+    scripts/flat_timing.tcl constraints/l2tlb_bank.func.sdc
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "check-handoff: flat timing of the bank $*, log in $(HANDOFF_WORK)/logs/bank_flat_$*.log"
+	@CHECK_STEP=flat CHECK_TABLE=$@.tmp CHECK_LOADS="$(HANDOFF_LOAD_POINTS)" DESIGN=l2tlb_bank CORNER=$* MODE=func \
+	  BANK_NETLIST=$(BANK_BUILD)/8_final.v BANK_SPEF=$(BANK_BUILD)/8_final.spef OUT=$(HANDOFF_WORK)/bank \
+	  sta -threads $(HANDOFF_THREADS) -no_init -no_splash -exit scripts/check_handoff.tcl \
+	  > $(HANDOFF_WORK)/logs/bank_flat_$*.log 2>&1 || { tail -n 5 $(HANDOFF_WORK)/logs/bank_flat_$*.log; exit 1; }
+	@mv $@.tmp $@
+
 handoff_compare = python3 scripts/check_handoff.py compare --tolerance $(HANDOFF_TOLERANCE)
 
-check-handoff: check-handoff-files $(HANDOFF_WORK)/flat_SS.txt .WAIT $(HANDOFF_WORK)/flat_FF.txt
+check-handoff: check-handoff-files $(HANDOFF_WORK)/flat_SS.txt .WAIT $(HANDOFF_WORK)/flat_FF.txt \
+    .WAIT $(foreach corner,$(handoff_check_corners),$(HANDOFF_WORK)/bank_flat_$(corner).txt)
 	@$(handoff_compare) --lef-table $(HANDOFF_WORK)/lef.txt --lib-table $(HANDOFF_WORK)/lib.txt \
 	  --designs l2tlb l2tlb_bank --corners $(handoff_corners) --details $(HANDOFF_WORK)/details.txt \
 	  $(foreach corner,$(handoff_check_corners),--corner $(HANDOFF_DIR)/l2tlb_$(corner).lib=$(HANDOFF_WORK)/flat_$(corner).txt) \
+	  $(foreach corner,$(handoff_check_corners),--corner $(HANDOFF_DIR)/l2tlb_bank_$(corner).lib=$(HANDOFF_WORK)/bank_flat_$(corner).txt) \
 	  > $(HANDOFF_WORK)/check.txt; status=$$?; cat $(HANDOFF_WORK)/check.txt; exit $$status
 
 # every file as the manifest lists it, the parasitics as flat timing reads
@@ -133,7 +154,9 @@ check-handoff-files:
 .PHONY: check-handoff check-handoff-files
 
 # damaged copies, each of which must fail: one clock-to-output arc scaled,
-# an output taken out of the Liberty and of the LEF, a module defined twice,
+# the largest output pin capacitance set to 0, one of the bank's
+# feedthrough arcs scaled, an output taken out of the Liberty and of the
+# LEF, a module defined twice,
 # a cell that nothing defines, a missing flat timing table, a wrong digest in
 # the manifest and a bank SPEF that is not the build's
 HANDOFF_SELFTEST ?= $(HANDOFF_WORK)/selftest
@@ -150,12 +173,12 @@ endef
 
 # the damaged output is the first whose rising clock-to-output arc is
 # within tolerance on the good view, so that only the damage can fail it
-check-handoff-selftest: check-handoff-files $(HANDOFF_WORK)/flat_SS.txt
+check-handoff-selftest: check-handoff-files $(HANDOFF_WORK)/flat_SS.txt $(HANDOFF_WORK)/bank_flat_SS.txt
 	@rm -rf $(HANDOFF_SELFTEST)
 	@mkdir -p $(HANDOFF_SELFTEST)
 	@$(handoff_compare) --corner $(HANDOFF_DIR)/l2tlb_SS.lib=$(HANDOFF_WORK)/flat_SS.txt \
 	  --details $(HANDOFF_SELFTEST)/good.txt > $(HANDOFF_SELFTEST)/good.log 2>&1 || true
-	@awk '$$2 == "clock_to_output" && $$4 == "rise" && $$NF == "within" { print $$3; exit }' \
+	@awk '$$3 == "clock_to_output" && $$5 == "rise" && $$NF == "within" { print $$4; exit }' \
 	  $(HANDOFF_SELFTEST)/good.txt > $(HANDOFF_SELFTEST)/pin
 	@test -s $(HANDOFF_SELFTEST)/pin \
 	  || { echo "FAIL check-handoff self-test: no clock-to-output arc within tolerance to damage"; exit 1; }
@@ -164,9 +187,22 @@ check-handoff-selftest: check-handoff-files $(HANDOFF_WORK)/flat_SS.txt
 	@$(handoff_damage) scale-arc $(HANDOFF_DIR)/l2tlb_SS.lib $(HANDOFF_SELFTEST)/scaled.lib \
 	  --pin "$(handoff_selftest_pin)" --timing-type rising_edge --factor 1.1
 	$(call handoff_expect,scaled_arc,$(handoff_compare) --corner $(HANDOFF_SELFTEST)/scaled.lib=$(HANDOFF_WORK)/flat_SS.txt \
-	  --details $(HANDOFF_SELFTEST)/scaled.txt,FAIL SS clock_to_output)
-	@grep -F "SS clock_to_output $(handoff_selftest_pin) rise " $(HANDOFF_SELFTEST)/scaled.txt | grep -q 'beyond$$' \
+	  --details $(HANDOFF_SELFTEST)/scaled.txt,FAIL l2tlb SS clock_to_output)
+	@grep -F "l2tlb SS clock_to_output $(handoff_selftest_pin) rise " $(HANDOFF_SELFTEST)/scaled.txt | grep -q 'beyond$$' \
 	  || { echo "FAIL check-handoff self-test scaled_arc: the scaled arc is within tolerance"; exit 1; }
+
+	@$(handoff_damage) zero-capacitance $(HANDOFF_DIR)/l2tlb_SS.lib $(HANDOFF_SELFTEST)/no_wire.lib \
+	  --within $(HANDOFF_SELFTEST)/good.txt > $(HANDOFF_SELFTEST)/no_wire.pin
+	@echo "check-handoff self-test: output $$(cat $(HANDOFF_SELFTEST)/no_wire.pin) loses its pin capacitance"
+	$(call handoff_expect,zero_capacitance,$(handoff_compare) --corner $(HANDOFF_SELFTEST)/no_wire.lib=$(HANDOFF_WORK)/flat_SS.txt \
+	  --details $(HANDOFF_SELFTEST)/no_wire.txt,FAIL l2tlb SS clock_to_output)
+	@grep -F "l2tlb SS clock_to_output $$(cat $(HANDOFF_SELFTEST)/no_wire.pin) " $(HANDOFF_SELFTEST)/no_wire.txt | grep -q 'beyond$$' \
+	  || { echo "FAIL check-handoff self-test zero_capacitance: the output is within tolerance"; exit 1; }
+
+	@$(handoff_damage) scale-arc $(HANDOFF_DIR)/l2tlb_bank_SS.lib $(HANDOFF_SELFTEST)/bank_through.lib \
+	  --pin "feed_out[0]" --timing-type combinational --factor 1.2
+	$(call handoff_expect,scaled_through,$(handoff_compare) \
+	  --corner $(HANDOFF_SELFTEST)/bank_through.lib=$(HANDOFF_WORK)/bank_flat_SS.txt,FAIL l2tlb_bank SS through)
 
 	@$(handoff_damage) remove-lib-pin $(HANDOFF_DIR)/l2tlb_SS.lib $(HANDOFF_SELFTEST)/no_pin.lib \
 	  --pin "$(handoff_selftest_pin)"

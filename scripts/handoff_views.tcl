@@ -1,25 +1,27 @@
-set bank_views $::env(BANK_VIEWS)
-set out $::env(HANDOFF_DIR)
+# The top's views for chip integration, one corner a session: its Liberty
+# from flat timing, with each bank as its netlist and parasitics, and at SS
+# its LEF abstract from the routed database.
+#
+# Written from the top's own database with the banks' views in place, as
+# release 1.0 did, the model took each bank's input-to-output arcs at an
+# ideal input slew: the walker packet reaches the feedthrough through the
+# east strip's buffers at up to 57 ps, and the view's setup at those ports
+# read up to 30.6 ps early against flat timing (run r09). Flat timing has
+# no such step, so the view inherits only write_timing_model's own limits.
+set step $::env(HANDOFF_STEP)
+set handoff_dir $::env(HANDOFF_DIR)
 
-# load.tcl reads the bank's Liberty from build/l2tlb_bank; the session reads
-# the copies that the hand-off delivers instead
-rename read_liberty read_liberty_of_load
-proc read_liberty {args} {
-  set file [lindex $args end]
-  regsub {^build/l2tlb_bank/} $file "$::bank_views/" file
-  uplevel 1 [list read_liberty_of_load {*}[lrange $args 0 end-1] $file]
+if {$step eq "lef"} {
+  source flow/load.tcl
+  read_db $build/8_final.odb
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef.tmp
+  file rename -force $handoff_dir/$design.lef.tmp $handoff_dir/$design.lef
+  exit
 }
-source flow/load.tcl
-rename read_liberty {}
-rename read_liberty_of_load read_liberty
-
-if {![llength [get_lib_cells -quiet l2tlb_bank_$corner/l2tlb_bank]]} {
-  puts "Error: no l2tlb_bank_$corner view in $bank_views"
+if {$step ne "lib"} {
+  puts "Error: HANDOFF_STEP is lef or lib, not $step"
   exit 1
 }
-
-read_db $build/8_final.odb
-read_spef $build/8_final.spef
 
 # no driving cells, for the reason given in flow/views.tcl, and no output
 # loads either. write_timing_model sets the SDC's loads aside, but the
@@ -27,14 +29,13 @@ read_spef $build/8_final.spef
 # clock-to-output value would carry the SDC's load on top of the table's.
 proc set_driving_cell {args} {}
 proc set_load {args} {}
-set ::clock_tree_built 1
-read_sdc constraints/$design.func.sdc
+set ::flat_load_only 1
+set ::flat_corners {SS TT FF}
+source scripts/flat_timing.tcl
+
+# a view carries no derate: the reader applies its own
+unset_timing_derate
 unset_case_analysis [get_ports scan_en]
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib.tmp
-file rename -force $out/${design}_$corner.lib.tmp $out/${design}_$corner.lib
-
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef.tmp
-  file rename -force $out/$design.lef.tmp $out/$design.lef
-}
+write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib.tmp
+file rename -force $handoff_dir/${design}_$corner.lib.tmp $handoff_dir/${design}_$corner.lib

@@ -39,6 +39,51 @@ def scale_arc(lines, pin, timing_type, factor):
     return lines
 
 
+def within_outputs(details):
+    """Outputs whose every clock-to-output arc is within tolerance in a
+    check's details, so that only the damage can fail them."""
+    verdicts = {}
+    with open(details) as file:
+        for line in file:
+            fields = line.split()
+            if len(fields) > 4 and fields[2] == "clock_to_output":
+                verdicts[fields[3]] = verdicts.get(fields[3], True) and fields[-1] == "within"
+    return {pin for pin, within in verdicts.items() if within}
+
+
+# an output pin's own capacitance (the wire inside the block) set to 0; with
+# no pin named, the output whose capacitance is largest among those within
+# tolerance in the details given, which is printed
+def zero_capacitance(lines, pin, details):
+    if pin is None:
+        if details is None:
+            sys.exit("zero-capacitance needs --pin or --within")
+        candidates = within_outputs(details)
+        largest = None
+        for number, line in enumerate(lines):
+            match = re.match(r'\s*pin\("([^"]+)"\)\s*\{', line)
+            if not match:
+                continue
+            end = group_end(lines, number)
+            body = "".join(lines[number:end])
+            direction = re.search(r"direction\s*:\s*output\s*;", body)
+            capacitance = re.search(r"capacitance\s*:\s*([0-9.eE+-]+)\s*;", body)
+            if direction and capacitance and match.group(1) in candidates \
+                    and (largest is None or float(capacitance.group(1)) > largest[0]):
+                largest = (float(capacitance.group(1)), match.group(1))
+        if largest is None:
+            sys.exit("no output within tolerance has a capacitance")
+        pin = largest[1]
+        print(pin)
+    start = find_pin(lines, r'\s*pin\("{}"\)\s*\{{', pin)
+    end = group_end(lines, start)
+    for number in range(start, end):
+        if re.match(r"\s*capacitance\s*:", lines[number]):
+            lines[number] = re.sub(r":\s*[^;]*;", ": 0.0;", lines[number])
+            return lines
+    sys.exit(f"pin {pin} has no capacitance")
+
+
 def remove_group(lines, pattern, pin):
     start = find_pin(lines, pattern, pin)
     return lines[:start] + lines[group_end(lines, start) + 1:]
@@ -46,20 +91,23 @@ def remove_group(lines, pattern, pin):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["scale-arc", "remove-lib-pin", "remove-lef-pin", "foreign-cell",
-                                         "wrong-digest"])
+    parser.add_argument("kind", choices=["scale-arc", "zero-capacitance", "remove-lib-pin", "remove-lef-pin",
+                                         "foreign-cell", "wrong-digest"])
     parser.add_argument("source")
     parser.add_argument("damaged")
     parser.add_argument("--pin")
     parser.add_argument("--timing-type", default="rising_edge")
     parser.add_argument("--factor", type=float, default=1.1)
     parser.add_argument("--file")
+    parser.add_argument("--within")
     args = parser.parse_args()
 
     with open(args.source) as file:
         lines = file.read().splitlines(keepends=True)
     if args.kind == "scale-arc":
         lines = scale_arc(lines, args.pin, args.timing_type, args.factor)
+    elif args.kind == "zero-capacitance":
+        lines = zero_capacitance(lines, args.pin, args.within)
     elif args.kind == "remove-lib-pin":
         lines = remove_group(lines, r'\s*pin\("{}"\)\s*\{{', args.pin)
     elif args.kind == "remove-lef-pin":

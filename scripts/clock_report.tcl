@@ -28,8 +28,14 @@ set srams [get_cells -quiet -hierarchical -filter {ref_name =~ fakeram*} *]
 if {![llength $sinks] || ![llength $srams]} {
   fail "found [llength $sinks] flop clock pins and [llength $srams] SRAMs"
 }
+# all_registers already lists an SRAM's clock pin where its model has a
+# register; each pin counts once
+set sink_names [lmap pin $sinks {get_full_name $pin}]
 foreach sram $srams {
-  lappend sinks [get_pins [get_full_name $sram]/clk]
+  set pin [get_pins [get_full_name $sram]/clk]
+  if {[get_full_name $pin] ni $sink_names} {
+    lappend sinks $pin
+  }
 }
 
 set late {}

@@ -1,80 +1,5 @@
-# buses of the bus plan: the modes in which a session must find their paths
-# (the first gives the table's figures), the path queries, and the stations,
-# register ranks that a word can pass between the bus's two ends
-set buses {
-  core_request {
-    title "Core request" modes func
-    queries {
-      {-from {ports {core*_req_valid core*_req_data*}}}
-      {-to {ports core*_req_ready}}
-    }
-    stations {port_request_skid g_port*.u_port.skid_*}
-  }
-  core_response {
-    title "Core response" modes func
-    queries {
-      {-to {ports {core*_rsp_valid core*_rsp_data*}}}
-      {-from {ports core*_rsp_ready}}
-    }
-    stations {}
-  }
-  issue {
-    title "Issue" modes func
-    queries {{-through {pins u_bank*/issue_*}}}
-    stations {}
-  }
-  result {
-    title "Result" modes func
-    queries {{-through {pins u_bank*/result_*}}}
-    stations {}
-  }
-  array_2m_in {
-    title "2 MiB array inputs" modes func
-    queries {{-from {clock_pins_except g_lane*.u_array2m.*} -to {data_pins g_lane*.u_array2m.*}}}
-    stations {}
-  }
-  array_2m_out {
-    title "2 MiB array outputs" modes func
-    queries {{-from {clock_pins g_lane*.u_array2m.*} -to {data_pins_except g_lane*.u_array2m.*}}}
-    stations {}
-  }
-  walker_request {
-    title "Walker request" modes func
-    queries {
-      {-to {ports {walker_req_valid walker_req_data*}}}
-      {-from {ports walker_req_ready}}
-    }
-    stations {walker_request_skid u_walker.skid_*}
-  }
-  walker_packet {
-    title "Walker packet" modes func
-    queries {
-      {-from {ports {walker_pkt_valid walker_pkt_data*}} -through {pins u_bank1/feed_in*}}
-      {-to {ports walker_pkt_ready}}
-    }
-    stations {}
-  }
-  feedthrough {
-    title "Feedthrough" modes func
-    queries {{-through {pins u_bank1/feed_in*} -through {pins u_bank1/feed_out*}}}
-    stations {}
-  }
-  reset {
-    title "Reset" modes func
-    queries {{-through {pins u_bank*/rst_n}}}
-    stations {}
-  }
-  scan {
-    title "Scan" modes {shift func}
-    queries {{-through {pins u_bank*/scan_in*}} {-through {pins u_bank*/scan_out*}}}
-    stations {}
-  }
-  scan_enable {
-    title "Scan enable" modes shift
-    queries {{-from {ports scan_en}}}
-    stations {}
-  }
-}
+# buses, shared with flat timing
+source scripts/buses.tcl
 
 # bank port groups: direction, pins, and the modes timed, the first for the table
 set groups {
@@ -90,7 +15,7 @@ set groups {
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 set sessions {func_SS func_FF shift_SS shift_FF bank_func_SS bank_func_FF bank_shift_SS bank_shift_FF}
 
-# a case file may change the tables above
+# a case file may change the bus table and the tables above
 if {[info exists ::env(BUS_CASE)] && $::env(BUS_CASE) ne ""} {
   source $::env(BUS_CASE)
 }
@@ -330,57 +255,9 @@ proc owner {pin} {
 }
 
 set clock_pins [all_registers -edge_triggered -clock_pins]
-set data_pins [all_registers -edge_triggered -data_pins]
 set clock_pin_of [dict create]
 foreach pin $clock_pins {
   dict set clock_pin_of [owner $pin] $pin
-}
-
-proc matching {pins patterns keep} {
-  set found {}
-  foreach pin $pins {
-    set name [get_full_name $pin]
-    set hit 0
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set hit 1
-        break
-      }
-    }
-    if {$hit == $keep} {
-      lappend found $pin
-    }
-  }
-  return $found
-}
-
-proc objects {bus option spec} {
-  global clock_pins data_pins
-  lassign $spec kind patterns
-  switch $kind {
-    ports {set found [get_ports -quiet $patterns]}
-    pins {set found [get_pins -quiet $patterns]}
-    clock_pins {set found [matching $clock_pins $patterns 1]}
-    clock_pins_except {set found [matching $clock_pins $patterns 0]}
-    data_pins {set found [matching $data_pins $patterns 1]}
-    data_pins_except {set found [matching $data_pins $patterns 0]}
-    default {fail "bus $bus: unknown object kind $kind"}
-  }
-  if {![llength $found]} {
-    fail "bus $bus: $option $kind {$patterns} matches nothing"
-  }
-  return $found
-}
-
-proc resolve {bus query} {
-  set resolved {}
-  foreach {option spec} $query {
-    if {$option ni {-from -through -to}} {
-      fail "bus $bus: unknown option $option"
-    }
-    lappend resolved $option [objects $bus $option $spec]
-  }
-  return $resolved
 }
 
 # registers that launch the paths of a query: the startpoints behind its

@@ -33,8 +33,9 @@ clock-report:
 	done
 
 # each script must stop on a bad input: a SPEF path that does not exist, a
-# SPEF that leaves most nets bare, and a bank netlist without the bank module.
-# The bank alone with its good inputs must still pass.
+# SPEF that leaves most nets bare, and a bank netlist without the bank module,
+# and flat timing also on a bus query that matches nothing. The bank alone with
+# its good inputs must still pass.
 selftest_dir := build/flat/selftest
 selftest_top := DESIGN=l2tlb TOP_NETLIST=$(selftest_dir)/top.v TOP_SPEF=$(selftest_dir)/top.spef
 
@@ -66,6 +67,7 @@ flat-selftest:
 	$(call flat_selftest,timing_missing_spef,flat_timing,DESIGN=l2tlb_bank BANK_SPEF=$(selftest_dir)/missing.spef,missing input)
 	$(call flat_selftest,timing_short_spef,flat_timing,DESIGN=l2tlb_bank BANK_SPEF=$(selftest_dir)/short.spef,have no parasitics)
 	$(call flat_selftest,timing_no_bank,flat_timing,$(selftest_top) BANK_NETLIST=$(selftest_dir)/no_bank.v,black boxes)
+	$(call flat_selftest,timing_bus_no_match,flat_timing,DESIGN=l2tlb_bank BUS_CASE=tests/cases/bus_report/bank_no_match.tcl,matches nothing)
 	$(call flat_selftest,clocks_good,clock_report,DESIGN=l2tlb_bank,)
 	$(call flat_selftest,clocks_missing_spef,clock_report,DESIGN=l2tlb_bank BANK_SPEF=$(selftest_dir)/missing.spef,missing input)
 	$(call flat_selftest,clocks_no_bank,clock_report,$(selftest_top) BANK_NETLIST=$(selftest_dir)/no_bank.v,black boxes)

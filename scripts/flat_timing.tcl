@@ -234,64 +234,12 @@ set report $out/${mode}_$corner.paths
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
 
-# buses of the bus plan: name, the modes that time it, and the path queries
-# whose worst path is the bus's; patterns are those of the bus plan document
-if {$design eq "l2tlb"} {
-  # the 2 MiB arrays lie flat among the top's cells, so their buses are the
-  # paths that enter or leave the arrays' registers and SRAMs
-  set array {g_lane*.u_array2m.*}
-  set array_starts [get_pins $array/clk]
-  set other_starts {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[string match $array [get_full_name $pin]]} {
-      lappend array_starts $pin
-    } else {
-      lappend other_starts $pin
-    }
-  }
-  set array_ends [get_pins $array/*_in*]
-  set other_ends {}
-  foreach pin [all_registers -edge_triggered -data_pins] {
-    if {[string match $array [get_full_name $pin]]} {
-      lappend array_ends $pin
-    } else {
-      lappend other_ends $pin
-    }
-  }
-
-  set buses [list \
-    core_request {func shift} [list \
-      [list -from [get_ports {core*_req_valid core*_req_data*}]] \
-      [list -to [get_ports core*_req_ready]]] \
-    core_response {func shift} [list \
-      [list -to [get_ports {core*_rsp_valid core*_rsp_data*}]] \
-      [list -from [get_ports core*_rsp_ready]]] \
-    issue {func shift} [list \
-      [list -through [get_pins u_bank*/issue_*]]] \
-    result {func shift} [list \
-      [list -through [get_pins u_bank*/result_*]]] \
-    array_2m_in {func shift} [list \
-      [list -from $other_starts -to $array_ends]] \
-    array_2m_out {func shift} [list \
-      [list -from $array_starts -to $other_ends]] \
-    walker_request {func shift} [list \
-      [list -to [get_ports {walker_req_valid walker_req_data*}]] \
-      [list -from [get_ports walker_req_ready]]] \
-    walker_packet {func shift} [list \
-      [list -from [get_ports {walker_pkt_valid walker_pkt_data*}] -through [get_pins u_bank1/feed_in*]] \
-      [list -to [get_ports walker_pkt_ready]]] \
-    reset {func shift} [list \
-      [list -through [get_pins u_bank*/rst_n]]] \
-    scan {shift} [list \
-      [list -through [get_pins u_bank*/scan_in*]] \
-      [list -through [get_pins u_bank*/scan_out*]]]]
-} else {
-  set buses [list \
-    issue {func shift} [list [list -from [get_ports issue_*]]] \
-    result {func shift} [list [list -to [get_ports result_*]]] \
-    feedthrough {func shift} [list [list -from [get_ports feed_in*] -to [get_ports feed_out*]]] \
-    reset {func shift} [list [list -from [get_ports rst_n]]] \
-    scan {shift} [list [list -from [get_ports scan_in*]] [list -to [get_ports scan_out*]]]]
+# buses of the bus plan, at the top or in the bank alone; a case file may
+# change the table
+source scripts/buses.tcl
+set bus_case [setting BUS_CASE ""]
+if {$bus_case ne ""} {
+  source $bus_case
 }
 
 # a search frees the paths of the one before, so the worst query is searched
@@ -306,20 +254,21 @@ proc worst_path {side query} {
   return $worst
 }
 
-foreach {bus modes queries} $buses {
+dict for {bus spec} $buses {
+  if {$design eq "l2tlb"} {
+    set modes [expr {[dict exists $spec flat_modes] ? [dict get $spec flat_modes] : {}}]
+    set queries [dict get $spec [expr {[dict exists $spec flat_queries] ? "flat_queries" : "queries"}]]
+  } else {
+    set modes [expr {[dict exists $spec bank_modes] ? [dict get $spec bank_modes] : {}}]
+    set queries [expr {[dict exists $spec bank_queries] ? [dict get $spec bank_queries] : {}}]
+  }
   if {$mode ni $modes} {
     continue
   }
-  foreach query $queries {
-    foreach {option objects} $query {
-      if {![llength $objects]} {
-        fail "bus $bus: $option matches nothing"
-      }
-    }
-  }
+  set resolved [lmap query $queries {resolve $bus $query}]
   foreach {side check} {max setup min hold} {
     set worst_slack ""
-    foreach query $queries {
+    foreach query $resolved {
       set end [worst_path $side $query]
       if {$end ne "" && ($worst_slack eq "" || [$end slack] < $worst_slack)} {
         set worst_slack [$end slack]

@@ -668,6 +668,11 @@ exactly as flat timing does (below), by sourcing
 the same checks on them apply. ``TOP_NETLIST``, ``TOP_SPEF``,
 ``BANK_NETLIST`` and ``BANK_SPEF`` point it at another run's files,
 ``BUS_RUN`` names the run in the tables, and ``BUS_OUT`` moves the output.
+The buses, their queries and stations are kept in ``scripts/buses.tcl``,
+which flat timing reads too. The two differ in one place: flat timing's
+2 MiB array queries also end at the SRAM pins, while the report's end at
+registers only, because ``all_registers`` does not return the SRAMs. On
+r09 both give the same worst slack for these buses.
 For r09 a flat session took 65 to 93 s and a bank session 11 s.
 
 A flat session finds the objects of every query of its mode before it
@@ -793,9 +798,10 @@ that cannot be measured stops it in every case.
 
 ``make flat-selftest`` runs both scripts on bad inputs written to
 ``build/flat/selftest`` and expects each to fail with its own message: a
-SPEF path that does not exist, a bank SPEF cut short after 2,000 nets, and
-a bank netlist whose module has another name. The bank alone with its good
-inputs must pass.
+SPEF path that does not exist, a bank SPEF cut short after 2,000 nets, a
+bank netlist whose module has another name, and a bus query that matches
+nothing (``tests/cases/bus_report/bank_no_match.tcl``, read through
+``BUS_CASE``). The bank alone with its good inputs must pass.
 
 The inputs default to ``build/l2tlb/8_final.v``, ``build/l2tlb/8_final.spef``,
 ``build/l2tlb_bank/8_final.v`` and ``build/l2tlb_bank/8_final.spef``, and

@@ -4,7 +4,8 @@ Integration notes
 These notes are for the chip team that places the 32 copies of ``l2tlb``
 in the cluster floorplans, one copy a cluster. Every copy is the same
 hardened block with the same views, and each has its own clock tap, reset,
-scan chains and bump sites. Figures come from run r09 unless a section
+scan chains and bump sites. Figures come from run r09, whose databases run
+r10 rebuilt from an empty folder byte for byte, unless a section
 names another run.
 
 Views
@@ -13,8 +14,12 @@ Views
 ``make handoff`` collects the views in ``build/handoff`` and writes a
 manifest with the size and SHA-256 digest of every file and the commit
 that made it. ``make check-handoff`` checks the files against the manifest,
-reads each view back with its own tool, and compares the top's Liberty at
-SS and FF with flat timing of the top and its banks, within 10 ps an arc.
+reads each view back with its own tool, and compares each level's Liberty
+at SS and FF with flat timing of that level (the top with its banks, the
+bank alone), within 10 ps an arc: setup and hold at every input, clock to
+output and input to output at every output. An output's table is read at
+the port's load plus the output pin's own capacitance, which stands for
+the wire inside the block, as a timer reads it.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +49,8 @@ SS and FF with flat timing of the top and its banks, within 10 ps an arc.
      - ``make bank-views``, one corner a session
    * - ``l2tlb.lef``, ``l2tlb_<corner>.lib``
      - the top's abstract and its timing at SS, TT and FF
-     - one ``openroad`` session a corner, with the bank's views of that
+     - the LEF from the routed database; the Liberty from flat timing,
+       each bank as its netlist and parasitics, one ``sta`` session a
        corner
    * - ``l2tlb.func.sdc``, ``l2tlb.shift.sdc`` and the bank's two
      - the constraints that both levels were built and signed off with
@@ -55,8 +61,15 @@ each level's SS and FF SPEF are copies of it. Both Liberty views are
 written from the ``func`` SDC with ``scan_en`` free, so that the scan ports
 are timed in both modes, and without the SDC's driving cells, which the
 timing model would otherwise count into every arc. The top's view is also
-written without the output loads, for the same reason. The bank's view
-limits the slew at every data input to 40 ps. The SDC files
+written without the output loads, which the model would count twice, and
+without derates. The bank's view still carries the SDC's 4 fF output load,
+so its clock-to-output arcs read up to 14.6 ps late at SS (run r10); it is
+the view that the top was built and signed off with, and the fix waits for
+the next build. The top's Liberty is taken from flat timing because the
+bank's views characterise each input at an ideal slew, which put the
+top's setup at the walker packet inputs up to 30.6 ps early (release 1.0).
+The bank's view limits the slew at every data input but ``feed_in`` to
+40 ps. The SDC files
 source the sign-off tool's clock arrival procedures (``at_mean_arrival``),
 which a reader must provide.
 

@@ -1,6 +1,36 @@
 Release notes
 =============
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 has the layouts of release 1.0, which run r10 rebuilt from
+an empty folder at commit 52f5bed, byte for byte but for the dates in the
+GDS and SPEF files (runs/r10-clean-build.rst). Its ``make signoff``
+printed SIGNOFF PASS for the bank (29 checks) and SIGNOFF PASS (30 checks)
+for the top, and the project's own checks passed.
+
+What changed is the hand-off and the project's checks:
+
+- The top's Liberty views are written from flat timing, each bank as its
+  netlist and parasitics. Release 1.0's views, written with the banks'
+  views, read setup at the walker packet inputs up to 30.6 ps early at SS.
+- ``make check-handoff`` reads an output's table at the port's load plus
+  the output pin's capacitance, as a timer does; release 1.0's figure of
+  99.4 ps early at ``core3_rsp_data[53]`` was the check's error, not the
+  view's. The check also compares the bank's Liberty with the bank's flat
+  timing, and input-to-output arcs at both levels.
+- The flat clock report counts each SRAM clock pin once, and flat timing
+  and the bus report read one bus table (``scripts/buses.tcl``).
+
+Open in 1.0.1: ``walker_pkt_ready`` (16.1 ps early at SS) and the bank's
+clock-to-output arcs at SS (up to 14.6 ps late) fail the hand-off check's
+10 ps tolerance; the fixes, with the output port buffers held at their
+pins and the reset synchronizer placed in the placement stage, are on
+branch ``next-build`` and have not been built at 12 threads or signed off.
+The flat skew at SS, the two bank reset mutants and the SRAMs'
+typical-only views stay as in 1.0 below.
+
 Release 1.0
 -----------
 
@@ -51,17 +81,16 @@ Open items
 - The flat clock skew at SS is 88.0 ps. It meets the specification's
   100 ps but not the 80 ps aimed at for margin.
 - ``make check-handoff`` compares the top's Liberty with flat timing at the
-  ports and fails its 10 ps tolerance on some ports. ``write_timing_model``
-  writes input constraints as scalars at ideal slew and output delays that
-  leave out the output net, so the top's views are optimistic there
-  (figures in runs/r09-closure.rst). Flat timing, not the views, is the
-  reference for those ports.
+  ports and fails its 10 ps tolerance on some ports (figures in
+  runs/r09-closure.rst). The input-side failures were the views' (the
+  bank views' ideal input slew); the clock-to-output failures were mostly
+  the check's own (see 1.0.1).
 - Two bank mutants survive, both losing the reset of a probe register.
   They show only with a reset shorter than the 8 cycles that the
   interface requires (tests/cases/mutants).
 - The bank's layout dates from run r04, and the top's stage checksums were
   updated by hand once in r09 after a change of the bank views that no
   stage acts on. A build from an empty folder at this commit has not been
-  run.
+  run (run r10 did it later and got the same databases).
 - Timing and power through the SRAMs rest on their typical-only views
   and are estimates.

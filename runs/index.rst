@@ -121,6 +121,26 @@ routing. Figures that rest on the SRAMs' typical-only views
      - pass (sign-off drc and lvs)
      - 410.94 x 403.92 um die (165,987 um2)
 
+   * - r10-clean-build
+     - both
+     - both levels from an empty folder, ``make signoff``, ``make handoff``
+     - +12.5 (sign-off); +16.1 (flat); databases identical to r09's
+     - 0
+     - +5.8 (sign-off); +5.0 (flat, FF)
+     - 0
+     - pass (sign-off drc and lvs)
+     - as r09
+
+   * - r10b (trial)
+     - both
+     - output buffers at their pins, 3 threads: bank routed, top to global route
+     - -0.6 (bank route); -11.6 (top global route)
+     - not compared
+     - +4.8 (top global route)
+     - 0
+     - not run
+     - as r09
+
 Records:
 
 - `r01-first-synthesis.rst`
@@ -132,3 +152,4 @@ Records:
 - `r07-top-routed.rst`
 - `r08-top-eco.rst`
 - `r09-closure.rst`
+- `r10-clean-build.rst` (also trial r10b)

@@ -81,6 +81,9 @@ error on the top's own views: on r09, setup at the inputs is up to 30.6 ps
 optimistic (``walker_pkt_data[82]``, through the feedthrough, which carries
 no slew limit) and clock to output up to 99.4 ps at SS
 (``core3_rsp_data[53]``), where the model leaves out the output net.
+Run r10 found the last figure to be the check's error: the model keeps the
+output net as the pin's capacitance, which the check did not add to the
+port's load (runs/r10-clean-build.rst).
 
 Walker packet port buffers
 --------------------------

@@ -11,26 +11,20 @@ each) and four 64x256 SRAMs, 36 macros in all.
 ![routed top level](runs/l2tlb_route.png)
 
 **Status: signed off. Release 1.0: `signoff run --release` printed SIGNOFF PASS on both levels (bank 29 checks, top 30).**
-One `make signoff` (run r09, commit 8c1d136, 12 threads, 82 minutes
-after the builds) ran both levels' sign-off and the project's own
-checks. `signoff run signoff/l2tlb_bank.toml` printed SIGNOFF PASS (29
-checks), and so did `--release` on the bank. `signoff run
-signoff/l2tlb.toml` printed SIGNOFF FAIL with 29 checks passed: DRC, LVS,
-routing, IR drop, timing in both modes at three corners, electrical with
-port_buffers, clocks, equiv, rtl, gatesim, bench, coverage and mutants.
-The one failure is `record`, which compared r09 with r08's recorded
-figures (wire length 821,021 um against 878,740 um after the top's
-rebuild). The figures were recorded again with `--record` (runs/signoff.csv)
-and the top's `signoff run signoff/l2tlb.toml --release` then printed
-SIGNOFF PASS, 30 checks (doc/release_notes.rst). The own
-checks of the same run pass: floorplan, reset, scan shift through every
-chain, flat timing of both levels in both modes at SS and FF with no
-negative slack, the flat clock report and the bench on the final
-netlists. `signoff/pending` is empty. The top was rebuilt from its
-floorplan in r09 with every fix in its stage (runs/r09); the bank's
-layout is that of r04, its views written again in r09. Timing and power
-through the SRAMs rest on their typical-only views, so they are
-estimates.
+Run r10 built both levels from an empty folder at commit 52f5bed (release
+1.0) with one `make signoff` (12 threads): every stage's database came out
+byte for byte as r09's, the GDS and SPEF files differing only in their
+dates (runs/r10-clean-build.rst). In that run `signoff run
+signoff/l2tlb_bank.toml` printed SIGNOFF PASS (29 checks) and `signoff run
+signoff/l2tlb.toml` printed SIGNOFF PASS (30 checks); the project's own
+checks passed: floorplan, reset, scan shift through every chain, flat
+timing of both levels in both modes at SS and FF with no negative slack,
+the flat clock report and the bench on the final netlists (4 h 16 min for
+the whole target). Release 1.0's `signoff run --release` verdicts (bank 29
+checks, top 30) were printed on the same databases in r09
+(doc/release_notes.rst). `signoff/pending` is empty. The figures below are
+r09's, which r10 reproduced. Timing and power through the SRAMs rest on
+their typical-only views, so they are estimates.
 
 RTL freeze: declared at the RTL of commit 9d6a8ea, which r08 and r09
 implement. A later change needs a reason from a report, a review row or
@@ -52,7 +46,7 @@ a failing test, named in its commit message.
 | Scan shift through every chain | pass | bank 4 of 4, top 20 of 20 (final netlists with the banks inside) | `make check-scan` (r09) |
 | Die area | bank at most 28,600 um2, top at most 166,000 um2 | bank 146.88 x 194.40 um (28,553 um2); top 410.94 x 403.92 um (165,987 um2) | sign-off goals (r09) |
 | Bank utilization | 52% | 51.8% routed | runs/r04 |
-| Bank setup and hold WNS | 0 | +6.1 ps (SS), +4.8 ps (FF) | bank sign-off (r09, layout of r04) |
+| Bank setup and hold WNS | 0 | +6.1 ps (SS), +4.8 ps (FF) | bank sign-off (r09, r10) |
 | Bank clock latency, skew | 250 ps, 50 ps | 204 ps mean, 48.6 ps | runs/r04 |
 | Bank static IR drop, power | at most 1% | 0.43%; 15.7 mW at TT (estimate) | bank sign-off (r09) |
 | Top setup and hold WNS, sign-off (bank views) | 0 | setup +12.5 ps, hold +5.8 ps, all modes and corners | sign-off (r09) |
@@ -70,16 +64,25 @@ a failing test, named in its commit message.
 
 Closed: specification, RTL at full size (WAYS = 8) and RTL freeze, bench
 and protocol models, coverage and mutants at both levels, both levels'
-layouts and sign-off, flat timing and the flat clock report, scan at both
-levels, the bench on the final netlists, the hand-off views (`make
-handoff`). Open, none of it in `signoff/pending`: the flat skew at SS
-(88.0 ps) is above the 80 ps aimed at, though within the specification's
-100 ps; the hand-off check (`make check-handoff`) fails its 10 ps
-tolerance on a few ports, because `write_timing_model` writes scalar
-input constraints and load-only output tables (runs/r09); the bank's two
-reset mutants survive; a clean build from an empty folder was not run in
-this session (r09 rebuilt the top, not the bank), so the checkout-to-GDS
-build of `make signoff` and `make handoff` is still to be shown.
+layouts and sign-off, a build of both from an empty folder (r10), flat
+timing and the flat clock report, scan at both levels, the bench on the
+final netlists, the hand-off views (`make handoff`). Open, none of it in
+`signoff/pending`:
+
+- The flat skew at SS (88.0 ps) is above the 80 ps aimed at, though within
+  the specification's 100 ps. Four leaves of the top's register tree
+  (73 registers) arrive after 481 ps; runs/r10 locates them.
+- `make check-handoff` fails on `walker_pkt_ready` (16.1 ps early at SS) and on the bank's clock-to-output arcs at SS (up to 14.6 ps late) (runs/r10). The top's
+  Liberty is now written from flat timing and agrees with it at every
+  input; `walker_pkt_ready` drives 131 um of wire from its port buffer,
+  and the bank's views carry the SDC's output load twice.
+- Branch `next-build` holds the fixes for both (output port buffers held
+  at their pins, bank views without the SDC loads) and the reset
+  synchronizer's placement, judged at placement and global route in trial
+  r10b at 3 threads. No 12-thread build or sign-off of it has been run, so
+  `main` keeps the flow that was signed off.
+- The bank's two reset mutants survive (below the specified reset
+  length).
 
 ## Using it
 

@@ -8,7 +8,9 @@ Release 1.0.1 has the layouts of release 1.0, which run r10 rebuilt from
 an empty folder at commit 52f5bed, byte for byte but for the dates in the
 GDS and SPEF files (runs/r10-clean-build.rst). Its ``make signoff``
 printed SIGNOFF PASS for the bank (29 checks) and SIGNOFF PASS (30 checks)
-for the top, and the project's own checks passed.
+for the top, and the project's own checks passed. ``signoff run
+--release`` on that build then printed SIGNOFF PASS for the bank (29
+checks) and for the top (30 checks).
 
 What changed is the hand-off and the project's checks:
 

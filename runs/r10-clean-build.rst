@@ -72,9 +72,12 @@ and +6,078.0 / +5.0 ps (setup / hold), skew 88.0 ps at SS and 71.7 ps at
 FF. The bench on the final netlists gave 2.620 and 4.000 lookups a cycle
 and 5 cycles of hit latency.
 
-After ``make signoff``, ``signoff run signoff/l2tlb_bank.toml --release``
-on the same build printed ``SIGNOFF PASS l2tlb_bank: 29 passed``.
-The top's ``--release`` run had not ended when this record was written.
+After ``make signoff``, ``--release`` on the same build printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS l2tlb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS l2tlb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Hand-off
 --------

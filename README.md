@@ -10,7 +10,7 @@ each) and four 64x256 SRAMs, 36 macros in all.
 
 ![routed top level](runs/l2tlb_route.png)
 
-**Status: signed off. Release 1.0: `signoff run --release` printed SIGNOFF PASS on both levels (bank 29 checks, top 30).**
+**Status: signed off. Release 1.0.1: on a build from an empty folder (run r10), `signoff run --release` printed SIGNOFF PASS on both levels (bank 29 checks, top 30).**
 Run r10 built both levels from an empty folder at commit 52f5bed (release
 1.0) with one `make signoff` (12 threads): every stage's database came out
 byte for byte as r09's, the GDS and SPEF files differing only in their
@@ -20,11 +20,11 @@ signoff/l2tlb.toml` printed SIGNOFF PASS (30 checks); the project's own
 checks passed: floorplan, reset, scan shift through every chain, flat
 timing of both levels in both modes at SS and FF with no negative slack,
 the flat clock report and the bench on the final netlists (4 h 16 min for
-the whole target). Release 1.0's `signoff run --release` verdicts (bank 29
-checks, top 30) were printed on the same databases in r09
-(doc/release_notes.rst). `signoff/pending` is empty. The figures below are
-r09's, which r10 reproduced. Timing and power through the SRAMs rest on
-their typical-only views, so they are estimates.
+the whole target). `signoff run --release` then printed SIGNOFF PASS on
+both levels of the same build, as it had for release 1.0 on r09's
+databases. `signoff/pending` is empty. The figures below are r09's, which
+r10 reproduced. Timing and power through the SRAMs rest on their
+typical-only views, so they are estimates.
 
 RTL freeze: declared at the RTL of commit 9d6a8ea, which r08 and r09
 implement. A later change needs a reason from a report, a review row or

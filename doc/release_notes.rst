@@ -29,7 +29,8 @@ Open in 1.0.1: ``walker_pkt_ready`` (16.1 ps early at SS) and the bank's
 clock-to-output arcs at SS (up to 14.6 ps late) fail the hand-off check's
 10 ps tolerance; the fixes, with the output port buffers held at their
 pins and the reset synchronizer placed in the placement stage, are on
-branch ``next-build`` and have not been built at 12 threads or signed off.
+branch ``next-build``; its bank misses sign-off's setup by 6.2 ps at SS, and
+its top has not been built past global route.
 The flat skew at SS, the two bank reset mutants and the SRAMs'
 typical-only views stay as in 1.0 below.
 

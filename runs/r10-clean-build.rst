@@ -234,9 +234,26 @@ change does not touch. At the tree stage (placement parasitics) its delay
 is 317.4 ps against r09's 309.7 ps, and the input's reference clock, a
 port register's leaf, arrives 37.7 ps later in the trial's tree (built at
 3 threads) than in r09's. The bank trial's routing stage read -0.6 ps;
-r09's bank read -10.9 ps at the same step and +6.1 ps at sign-off. A build
-at 12 threads from an empty folder is the test that counts; it has not
-been run.
+r09's bank read -10.9 ps at the same step and +6.1 ps at sign-off.
+
+The bank of branch ``next-build`` was then built at 12 threads from an
+empty folder and signed off alone (``signoff run
+signoff/l2tlb_bank.toml``, its own build folder). It failed one check of
+29:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 67 s
+           fail setup/func/SS: -0.00618 ns (at least 0), probe_vmid[0]$_DFF_P_/QN to result_ppn[28]$_DFF_P_/D; 1 of 9919 endpoints miss, by 0.00618 ns in all
+           fail output_setup/func/SS: -0.003882 ns (at least 0), feed_in[61] to feed_out[61]; 2 of 182 endpoints miss, by 0.005218 ns in all
+   SIGNOFF FAIL l2tlb_bank (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The feedthrough now ends in a buffer at the east pin and misses its
+output budget by 3.9 ps; the internal path moved with the placement
+(+6.1 ps on the signed-off bank). Hold is +4.5 ps, DRC, LVS, IR and the
+mutants pass. The branch needs that timing closed before the top is built
+on it, so it stays off ``main``; the top with the branch has not been
+built past global route.
 
 Clock skew at SS
 ----------------

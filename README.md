@@ -79,7 +79,8 @@ final netlists, the hand-off views (`make handoff`). Open, none of it in
 - Branch `next-build` holds the fixes for both (output port buffers held
   at their pins, bank views without the SDC loads) and the reset
   synchronizer's placement, judged at placement and global route in trial
-  r10b at 3 threads. No 12-thread build or sign-off of it has been run, so
+  r10b at 3 threads. Its bank, built at 12 threads, fails sign-off's slack
+  check by 6.2 ps (an internal path) and 3.9 ps (the feedthrough), so
   `main` keeps the flow that was signed off.
 - The bank's two reset mutants survive (below the specified reset
   length).

@@ -85,7 +85,9 @@ First review
        top's own tree only; insertion 280 ps to the bank pins and 250 ps
        inside; skew 50 ps inside a bank and 30 ps between top and banks,
        20 ps kept (the split re-derived from the flat clock report).
-     - runs/r04: bank latency 204 ps mean at SS, skew 48.6 ps. runs/r09
+     - runs/r04: bank latency 204 ps mean at SS, skew 48.6 ps. runs/r11 (``make clock-report FLAT_DESIGN=l2tlb_bank`` on
+       r09's bank): insertion 250.1 ps and skew 57.7 ps at SS, above the
+       bank's 250 and 50 ps, open. runs/r09
        (``make clock-report``, flat, final databases): insertion 489.0 ps
        at SS and 321.6 ps at FF, skew 88.0 and 71.7 ps (limit 100), bank
        clock pins at most 261.0 ps within 5.5 ps, SRAM clocks 428.9 to

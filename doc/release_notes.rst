@@ -29,8 +29,12 @@ Open in 1.0.1: ``walker_pkt_ready`` (16.1 ps early at SS) and the bank's
 clock-to-output arcs at SS (up to 14.6 ps late) fail the hand-off check's
 10 ps tolerance; the fixes, with the output port buffers held at their
 pins and the reset synchronizer placed in the placement stage, are on
-branch ``next-build``; its bank misses sign-off's setup by 6.2 ps at SS, and
-its top has not been built past global route.
+branch ``next-build``. Its build, run r11, passes ``make check-handoff``
+and signs off the bank, but its top fails sign-off's clock slew at TT
+(85.1 ps against 60 ps on 13 pins), so it is not a release.
+Found after the release (run r11): the bank alone has 57.7 ps of clock
+skew and 250.1 ps of insertion at SS, above its 50 ps and 250 ps shares
+of the flat budget; the flat figures pass.
 The flat skew at SS, the two bank reset mutants and the SRAMs'
 typical-only views stay as in 1.0 below.
 

@@ -301,8 +301,14 @@ its own tree.
 
 The split between the bank and the top follows the flat clock report. A
 bank's skew comes from its clock gates, which are cloned by location and
-drive their registers with no tree below them. The routed bank reads 48.6
-ps (run r04). The top's part is the spread of the four bank clock pins
+drive their registers with no tree below them. Run r04 recorded 48.6 ps
+for its routed bank, by a measure that its record does not name; the
+project's clock report on the
+bank alone (``make clock-report FLAT_DESIGN=l2tlb_bank``, every register
+and SRAM clock pin) reads 57.7 ps at SS on the bank of release 1.0 and
+59.9 ps on run r11's, so the bank's 50 ps is not met (runs/r11: the free
+registers' tree lands 17 ps after the gated registers, and a few gate
+clones lie early). The flat skew, which the 100 ps bounds, passes. The top's part is the spread of the four bank clock pins
 (13.9 ps in run r08) and the distance between the banks' registers and
 the top's own, which the tree stage holds to within half a delay buffer
 (about 13 ps), so 30 ps covers it. The plan's first split of 40 and 40 ps

@@ -141,6 +141,36 @@ routing. Figures that rest on the SRAMs' typical-only views
      - not run
      - as r09
 
+   * - r11-next-build
+     - l2tlb_bank
+     - branch ``next-build`` with the ECO stage, routed, final; SIGNOFF PASS
+     - +5.2 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - pass (sign-off drc and lvs)
+     - 28,553 um2 die, 2,688.2 um2 of cells
+
+   * - r11-next-build
+     - l2tlb
+     - branch ``next-build``, routed, two ECO rounds, final; SIGNOFF FAIL on clock slew (85.1 ps at TT, 13 pins)
+     - +14.2 (sign-off); +14.2 (flat)
+     - 0
+     - +8.5 (sign-off); +8.5 (flat, FF)
+     - 0
+     - pass (sign-off drc and lvs)
+     - as r09 (165,987 um2 die)
+
+   * - r11c, r11d (trials)
+     - both
+     - tree stage only, placement parasitics: leaf window in the bank (r11c), register leaf split in the top (r11d)
+     - not compared
+     - not compared
+     - not compared
+     - not run
+     - not run
+     - as r11
+
 Records:
 
 - `r01-first-synthesis.rst`
@@ -153,3 +183,4 @@ Records:
 - `r08-top-eco.rst`
 - `r09-closure.rst`
 - `r10-clean-build.rst` (also trial r10b)
+- `r11-next-build.rst` (also trials r11c and r11d)

@@ -47,7 +47,7 @@ a failing test, named in its commit message.
 | Die area | bank at most 28,600 um2, top at most 166,000 um2 | bank 146.88 x 194.40 um (28,553 um2); top 410.94 x 403.92 um (165,987 um2) | sign-off goals (r09) |
 | Bank utilization | 52% | 51.8% routed | runs/r04 |
 | Bank setup and hold WNS | 0 | +6.1 ps (SS), +4.8 ps (FF) | bank sign-off (r09, r10) |
-| Bank clock latency, skew | 250 ps, 50 ps | 204 ps mean, 48.6 ps | runs/r04 |
+| Bank clock insertion, skew (the bank alone) | at most 250 ps, 50 ps (the bank's share of the 100 ps) | 250.1 ps, 57.7 ps at SS (unmet); 152.7 ps, 35.0 ps at FF | `make clock-report FLAT_DESIGN=l2tlb_bank` on r09's bank (runs/r11) |
 | Bank static IR drop, power | at most 1% | 0.43%; 15.7 mW at TT (estimate) | bank sign-off (r09) |
 | Top setup and hold WNS, sign-off (bank views) | 0 | setup +12.5 ps, hold +5.8 ps, all modes and corners | sign-off (r09) |
 | Setup WNS, flat | 0 | `func` +16.1 ps (SS), +181.1 ps (FF); `shift` +5,454.9 ps, +6,078.0 ps | `make flat` (r09) |
@@ -72,16 +72,23 @@ final netlists, the hand-off views (`make handoff`). Open, none of it in
 - The flat skew at SS (88.0 ps) is above the 80 ps aimed at, though within
   the specification's 100 ps. Four leaves of the top's register tree
   (73 registers) arrive after 481 ps; runs/r10 locates them.
-- `make check-handoff` fails on `walker_pkt_ready` (16.1 ps early at SS) and on the bank's clock-to-output arcs at SS (up to 14.6 ps late) (runs/r10). The top's
-  Liberty is now written from flat timing and agrees with it at every
-  input; `walker_pkt_ready` drives 131 um of wire from its port buffer,
-  and the bank's views carry the SDC's output load twice.
-- Branch `next-build` holds the fixes for both (output port buffers held
-  at their pins, bank views without the SDC loads) and the reset
-  synchronizer's placement, judged at placement and global route in trial
-  r10b at 3 threads. Its bank, built at 12 threads, fails sign-off's slack
-  check by 6.2 ps (an internal path) and 3.9 ps (the feedthrough), so
-  `main` keeps the flow that was signed off.
+- The bank's skew share is unmet: measured on the bank alone, r09's bank
+  reads 57.7 ps at SS against its 50 ps share of the flat 100 ps, and
+  250.1 ps of insertion against 250 ps (runs/r11). The README and the
+  specification had quoted r04's 48.6 ps until then. The flat figures,
+  which the specification bounds, pass.
+- `make check-handoff` fails on release 1.0.1's views: `walker_pkt_ready`
+  (16.1 ps early at SS) and the bank's clock-to-output arcs at SS (up to
+  14.6 ps late) (runs/r10).
+- Branch `next-build` fixes both: on its build (run r11, commit 770c3c5)
+  `make check-handoff` passes every arc within 1.5 ps. Its bank, with the
+  ECO stage added, prints SIGNOFF PASS (setup +5.2 ps, hold +9.0 ps). Its
+  top fails sign-off's clock slew at TT (85.1 ps against 60 ps on 13
+  register clock pins of one tree leaf that spreads 116 um); every other
+  check passed, flat timing has no negative slack, and the flat skew is
+  92.9 ps at SS. So `main` keeps the flow that was signed off. Trial r11d
+  (branch `leaf-split-trial`) splits such leaves in the tree stage, for
+  the next build.
 - The bank's two reset mutants survive (below the specified reset
   length).
 

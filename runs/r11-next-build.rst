@@ -299,13 +299,28 @@ The bank's clock-to-output arcs, up to 14.6 ps late in r10, are within
 0.3 ps: its views no longer carry the SDC's output load. These views
 belong to a top that is not signed off, so they are not a release.
 
+Reproducibility of the tree stage
+---------------------------------
+
+The bank's tree stage, run again at 12 threads from the same placement
+database and script in another checkout and build folder, wrote a
+different database: ``optimize_mirroring`` mirrored 4,771 cells there
+against 4,772 in this run, and the rest of the log matched. Run twice in
+that folder it gave 4,771 both times; run in a copy of this run's folder
+(branch ``next-build-2``, below) it gave this run's database byte for
+byte. The cause is not known. r10 had rebuilt r09 byte for byte in a
+third folder, so the stage is not always affected, but a build in a new
+folder may differ from this one from the tree stage on.
+
 What this run leaves
 --------------------
 
 - Branch ``next-build`` (770c3c5) is not signed off, so ``main`` keeps
-  release 1.0.1. The next build takes the leaf split of trial r11d into
-  the tree stage and is built and signed off in order with ``make
-  signoff``.
+  release 1.0.1. Branch ``next-build-2`` (1aeaf10) adds the leaf split of
+  trial r11d to the tree stage with an 80 um limit, which splits four of
+  the top's leaves (the two above among them) and none of the bank's; its
+  ``make signoff`` was started in a copy of this run's folder and had not
+  finished when this record was written.
 - The bank's skew share (50 ps) is unmet at SS on every bank built so
   far (57.7 ps in r09, 59.9 ps here); trial r11c's leaf window gained
   6 ps at placement and oscillated when tightened.

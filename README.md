@@ -86,9 +86,12 @@ final netlists, the hand-off views (`make handoff`). Open, none of it in
   top fails sign-off's clock slew at TT (85.1 ps against 60 ps on 13
   register clock pins of one tree leaf that spreads 116 um); every other
   check passed, flat timing has no negative slack, and the flat skew is
-  92.9 ps at SS. So `main` keeps the flow that was signed off. Trial r11d
-  (branch `leaf-split-trial`) splits such leaves in the tree stage, for
-  the next build.
+  92.9 ps at SS. So `main` keeps the flow that was signed off. Branch
+  `next-build-2` splits leaves that spread over 80 um in the tree stage
+  (trial r11d); its build has not finished.
+- The tree stage did not rebuild byte for byte in every build folder
+  (one cell's mirroring, runs/r11), so a build in a new folder may differ
+  from the recorded one from that stage on.
 - The bank's two reset mutants survive (below the specified reset
   length).
 

@@ -171,6 +171,16 @@ routing. Figures that rest on the SRAMs' typical-only views
      - not run
      - as r11
 
+   * - r12-leaf-split
+     - l2tlb
+     - branch ``next-build-2``: tree stage with four leaves split, routing stage stopped (GRT-0116 after repair)
+     - +13.5 (tree)
+     - 0 (tree)
+     - +8.3 (tree)
+     - 0 at the first global route; congestion after repair
+     - not run
+     - as r11
+
 Records:
 
 - `r01-first-synthesis.rst`
@@ -184,3 +194,4 @@ Records:
 - `r09-closure.rst`
 - `r10-clean-build.rst` (also trial r10b)
 - `r11-next-build.rst` (also trials r11c and r11d)
+- `r12-leaf-split.rst`

@@ -319,8 +319,8 @@ What this run leaves
   release 1.0.1. Branch ``next-build-2`` (1aeaf10) adds the leaf split of
   trial r11d to the tree stage with an 80 um limit, which splits four of
   the top's leaves (the two above among them) and none of the bank's; its
-  ``make signoff`` was started in a copy of this run's folder and had not
-  finished when this record was written.
+  ``make signoff`` in a copy of this run's folder stopped in the top's
+  routing stage (runs/r12).
 - The bank's skew share (50 ps) is unmet at SS on every bank built so
   far (57.7 ps in r09, 59.9 ps here); trial r11c's leaf window gained
   6 ps at placement and oscillated when tightened.

@@ -32,11 +32,23 @@ route that follows the repair ended with congestion:
    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
    Error: route.tcl, 40 GRT-0116
 
-The stage writes no congestion report on that path, so where the
-overflow lay has not been read; r11's same step, with the four leaves
-unsplit, routed. ``make signoff`` went on to the sign-off steps, which
+The stage writes no congestion report on that path. The same steps run
+again outside the flow (the stage's script up to the repair, then the
+incremental route with ``-allow_congestion``, 12 threads) gave the same
+warning and no report either. A full global route of that repaired
+database, with the stage's layer adjustments and 50 congestion
+iterations, then had no overflow on any layer (963,920 um, M3 the
+fullest at 34.2%). So the repaired netlist routes; the incremental
+route, which reroutes only the changed nets around fixed ones, is what
+stops. r11's same step, with the four leaves unsplit, had passed.
+
+``make signoff`` went on to the sign-off steps, which
 in this folder found r11's top databases from the copy; they were
 stopped before any verdict, since they would have judged r11's top. In
 an empty folder the same steps would find no top database and fail. The
-branch is open: the next step is the congestion map of the incremental
-route and the layout picture around the four clones.
+branch is open.
+
+The next step is in the routing stage: when the
+incremental route after the repair ends congested, route the repaired
+database globally in full, which here had no overflow. That changes the
+routing stage of both levels, so both are built again.

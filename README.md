@@ -88,8 +88,9 @@ final netlists, the hand-off views (`make handoff`). Open, none of it in
   check passed, flat timing has no negative slack, and the flat skew is
   92.9 ps at SS. So `main` keeps the flow that was signed off. Branch
   `next-build-2` splits leaves that spread over 80 um in the tree stage
-  (trial r11d); its routing stage stopped on congestion after the repair
-  on global-route parasitics (runs/r12).
+  (trial r11d); its routing stage stopped on congestion in the incremental
+  global route after the repair, though a full global route of the
+  repaired database has no overflow (runs/r12).
 - The tree stage did not rebuild byte for byte in every build folder
   (one cell's mirroring, runs/r11), so a build in a new folder may differ
   from the recorded one from that stage on.

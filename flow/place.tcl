@@ -153,7 +153,41 @@ foreach bterm [$block getBTerms] {
 
 # every other port buffered at its pin, then timing-driven placement
 buffer_ports -inputs -outputs
+
+# each output's port buffer is held at its pin through timing-driven
+# placement, and legalized with the rest after it. A buffer that ends a
+# two-pin chain costs the same wire anywhere along the chain, so the placer
+# left it near the logic: 130 of the bank's outputs (the feedthrough) and 25
+# of the top's then drove over 50 um of wire to the pin. write_timing_model
+# models an output by its driving cell at the port's load, without that
+# wire, and the views read up to 99 ps early there (run r09's check-handoff).
+set core [$block getCoreArea]
+set held_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isDoNotTouch] \
+      || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set driver [lindex [$net getITerms] 0]
+  set buffer [$driver getInst]
+  if {![$driver isOutputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set master [$buffer getMaster]
+  set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+  lappend held_buffers $buffer
+}
+puts "output buffers held at their pins: [llength $held_buffers]"
+
 global_placement -timing_driven -density $place_density
+foreach buffer $held_buffers {
+  $buffer setPlacementStatus PLACED
+}
 write_db $build/5_1_global_place.odb
 report_design_area
 

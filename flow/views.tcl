@@ -3,13 +3,20 @@ read_db $build/8_final.odb
 read_spef $build/8_final.spef
 
 # write_timing_model counts a port's driving cell into every arc, so the
-# views are written without the SDC's drivers
-rename set_driving_cell set_driving_cell_of_sdc
-proc set_driving_cell {args} {}
+# views are written without the SDC's drivers; and without its output
+# loads, since the arrivals that the load tables start from keep them: with
+# the SDC's 4 fF, each clock-to-output read 8 to 15 ps late at SS against
+# flat timing (run r09's check-handoff), which hides hold at the top
+foreach command {set_driving_cell set_load} {
+  rename $command ${command}_of_sdc
+  proc $command {args} {}
+}
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
-rename set_driving_cell {}
-rename set_driving_cell_of_sdc set_driving_cell
+foreach command {set_driving_cell set_load} {
+  rename $command {}
+  rename ${command}_of_sdc $command
+}
 
 # the top times the scan ports through these views in both modes
 unset_case_analysis [get_ports scan_en]

@@ -61,12 +61,11 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# 1. synchronizer stages next to each other: a first stage placed at its
-# input port hangs on a long clock wire, and sits far from the stage that
-# samples it. A pair is the first stage and the second.
-set adjacent_pairs [dict create l2tlb {{u_reset_sync.first$_DFF_P_} {u_reset_sync.second$_DFF_P_}}]
-if {[dict exists $adjacent_pairs $design]} {
-  foreach {first second} [dict get $adjacent_pairs $design] {
+# 1. synchronizer stages next to each other and on one clock leaf. The
+# placement stage puts them together; this repairs a pair that repair or
+# legalization pulled apart.
+if {[info exists synchronizer_pairs]} {
+  foreach {first second} $synchronizer_pairs {
     set first_inst [$block findInst $first]
     set second_inst [$block findInst $second]
     if {$first_inst eq "NULL" || $second_inst eq "NULL"} {

@@ -56,6 +56,9 @@ set port_strip_buffer BUFx2_ASAP7_75t_L
 set sram_clock_window 10.0
 set sram_delay_cell BUFx4_ASAP7_75t_L
 
+# synchronizers, first stage then second, placed together
+set synchronizer_pairs {{u_reset_sync.first$_DFF_P_} {u_reset_sync.second$_DFF_P_}}
+
 # the scan enable spans the die and gets the shift mode's 10 cycles in the flow
 set scan_enable_cycles 10
 

@@ -188,6 +188,22 @@ global_placement -timing_driven -density $place_density
 foreach buffer $held_buffers {
   $buffer setPlacementStatus PLACED
 }
+
+# each synchronizer's first stage one row above its second: the placer pulls
+# it towards its input port, where the tree then gave it a leaf of its own
+# and the latest clock of the die (532.9 ps at SS, run r09's first pass)
+if {[info exists synchronizer_pairs]} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach {first second} $synchronizer_pairs {
+    set first_inst [$block findInst $first]
+    set second_inst [$block findInst $second]
+    if {$first_inst eq "NULL" || $second_inst eq "NULL"} {
+      error "synchronizer stage $first or $second not found"
+    }
+    lassign [$second_inst getLocation] x y
+    $first_inst setLocation $x [expr {$y + $row_height}]
+  }
+}
 write_db $build/5_1_global_place.odb
 report_design_area
 

@@ -126,7 +126,7 @@ top_sdc := constraints/l2tlb.func.sdc constraints/l2tlb.shift.sdc
 bank_views := build/l2tlb_bank/l2tlb_bank.lef build/l2tlb_bank/l2tlb_bank_SS.lib \
   build/l2tlb_bank/l2tlb_bank_TT.lib build/l2tlb_bank/l2tlb_bank_FF.lib build/l2tlb_bank/scan_chains.txt
 
-$(eval $(call level,bank,l2tlb_bank,$(bank_rtl),$(bank_sdc),,,7_route))
+$(eval $(call level,bank,l2tlb_bank,$(bank_rtl),$(bank_sdc),,,7_eco))
 $(eval $(call level,top,l2tlb,$(top_rtl),$(top_sdc),$(bank_views),build/l2tlb_bank/8_final.gds,7_eco))
 
 # the routed bank's abstract and timing views for the top, one corner a session

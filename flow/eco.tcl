@@ -173,17 +173,59 @@ foreach block_name $hard_blocks {
   }
 }
 
-# 3. SRAM clock pins no more than sram_clock_window below the median of the
-# register clock pins: an SRAM clocked early adds to the spread that the
-# skew limit bounds. Delay buffers go ahead of the SRAM's own clock buffer,
-# as many as the deficit over one buffer's delay; their count is fixed from
-# the extracted arrival before any insertion, since the nets that an
-# insertion makes have no extracted wires to time the next one by.
+# 3. SRAM clock pins within sram_clock_window of the median of the register
+# clock pins: an SRAM clocked early or late adds to the spread that the
+# skew limit bounds. An early one gets delay buffers ahead of its own clock
+# buffer, as many as the deficit over one buffer's delay; their count is
+# fixed from the extracted arrival before any insertion, since the nets
+# that an insertion makes have no extracted wires to time the next one by.
+# A late one is fed from the tree net near it whose arrival, with its own
+# buffer and an estimate of the new wire, comes nearest the median: the tree
+# stage picks its net at placement, and a pick across 100 um came 50 ps late
+# (run r11).
 set sram_clock_window 30.0
 set delay_master BUFx4_ASAP7_75t_L
 set delay_ps 12.0
+set wire_ps_per_um 0.5
+set feed_radius_um 80.0
 set arrivals [lsort -real [lmap pin [all_registers -edge_triggered -clock_pins] {get_property $pin arrival_max_rise}]]
 set registers_median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+# the register tree's buffers that may feed an SRAM: not the trunk, not a
+# bank's branch, not an SRAM's own clock or delay buffer; collected only
+# when an SRAM is late
+proc tree_feeds {} {
+  global hard_blocks
+  set feeds {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set name [$driver_inst getName]
+    if {![string match BUF* [[$driver_inst getMaster] getName]] || [string match *_clock_buffer* $name] || \
+        [string match clock_trunk* $name] || [string match clock_banks* $name] || [string match clock_u_* $name]} {
+      continue
+    }
+    set to_block 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] in $hard_blocks} {
+        set to_block 1
+      }
+    }
+    if {!$to_block} {
+      lassign [$driver getAvgXY] found x y
+      lappend feeds [list $net [get_property [get_pins $name/Y] arrival_max_rise] $x $y]
+    }
+  }
+  return $feeds
+}
+set feeds {}
+
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
@@ -196,6 +238,36 @@ foreach inst [$block getInsts] {
   set buffer_inst [$clock_buffer getInst]
   lassign [$buffer_inst getLocation] x y
   set arrival [clock_arrival_ps $pin]
+  if {$arrival > $registers_median + $sram_clock_window} {
+    set buffer_input [$buffer_inst findITerm A]
+    set own_delay [expr {$arrival - [clock_arrival_ps [$buffer_inst getName]/A]}]
+    lassign [$buffer_input getAvgXY] found input_x input_y
+    if {![llength $feeds]} {
+      set feeds [tree_feeds]
+    }
+    set best {}
+    foreach feed $feeds {
+      lassign $feed net feed_arrival feed_x feed_y
+      set distance [ord::dbu_to_microns [expr {abs($feed_x - $input_x) + abs($feed_y - $input_y)}]]
+      if {$distance > $feed_radius_um} {
+        continue
+      }
+      set expected [expr {$feed_arrival + $wire_ps_per_um * $distance + $own_delay}]
+      if {$best eq {} || abs($expected - $registers_median) < abs([lindex $best 1] - $registers_median)} {
+        set best [list $net $expected]
+      }
+    }
+    if {$best ne {} && abs([lindex $best 1] - $registers_median) < abs($arrival - $registers_median) - 5.0} {
+      $buffer_input disconnect
+      $buffer_input connect [lindex $best 0]
+      puts [format "%s clock at %.1f ps, registers' median %.1f ps: fed from %s, about %.1f ps" \
+        $pin $arrival $registers_median [[lindex $best 0] getName] [lindex $best 1]]
+    } else {
+      puts [format "%s clock at %.1f ps, registers' median %.1f ps: no nearer net within %.0f um" \
+        $pin $arrival $registers_median $feed_radius_um]
+    }
+    continue
+  }
   set deficit [expr {$registers_median - $sram_clock_window - $arrival}]
   set count [expr {$deficit > 0 ? min(6, int(ceil($deficit / $delay_ps))) : 0}]
   for {set added 1} {$added <= $count} {incr added} {

@@ -26,42 +26,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# gates drive their registers with no tree of their own: the tree builder
-# balances gated branches only coarsely, and a buffered branch under each
-# gate added about 100 ps of insertion. A gate with more registers than one
-# driver serves is cloned, one clone for each cluster of nearby registers.
-set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
-set gate_sinks 16
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
-    lappend gates $inst
-  }
-}
-foreach gate $gates {
-  set gated [[$gate findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$gated getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $iterm $x $y]
-    }
-  }
+# sinks ({iterm x y} each) in clusters by k-means on their places, with
+# more clusters until each spans at most span_limit (dbu, x plus y) and
+# holds at most size_limit, or until clusters hold four sinks on average;
+# the first try has one cluster for each start_size sinks
+proc cluster_sinks {sinks start_size size_limit span_limit} {
   set count [llength $sinks]
-  if {$count == 0} {
-    continue
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$count <= $gate_sinks + 4 && $span <= [ord::microns_to_dbu 30]} {
-    continue
-  }
-
-  # k-means on the registers' places, with more clusters until each is small
-  set span_limit [ord::microns_to_dbu 30]
-  set clusters [expr {max(2, ($count + $gate_sinks - 1) / $gate_sinks)}]
+  set clusters [expr {max(2, ($count + $start_size - 1) / $start_size)}]
   while {1} {
     set centres {}
     for {set k 0} {$k < $clusters} {incr k} {
@@ -100,17 +71,56 @@ foreach gate $gates {
     set worst 0
     set largest 0
     foreach group $groups {
-      set xs [lmap sink $group {lindex $sink 1}]
-      set ys [lmap sink $group {lindex $sink 2}]
-      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-      set worst [expr {max($worst, $span)}]
+      set worst [expr {max($worst, [sink_span $group])}]
       set largest [expr {max($largest, [llength $group])}]
     }
-    if {($worst <= $span_limit && $largest <= $gate_sinks + 4) || $clusters >= $count / 4} {
-      break
+    if {($worst <= $span_limit && $largest <= $size_limit) || $clusters >= $count / 4} {
+      return $groups
     }
     incr clusters
   }
+}
+
+proc sink_span {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# gates drive their registers with no tree of their own: the tree builder
+# balances gated branches only coarsely, and a buffered branch under each
+# gate added about 100 ps of insertion. A gate with more registers than one
+# driver serves is cloned, one clone for each cluster of nearby registers.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set gate_sinks 16
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set count [llength $sinks]
+  if {$count == 0} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $gate_sinks + 4 && $span <= [ord::microns_to_dbu 30]} {
+    continue
+  }
+
+  set groups [cluster_sinks $sinks $gate_sinks [expr {$gate_sinks + 4}] [ord::microns_to_dbu 30]]
 
   # the first group stays on the gate, each other gets a clone; each at its group's centre
   set base [string map {\\ {} [ _ ] _ . _} [$gate getName]]
@@ -258,6 +268,58 @@ clock_tree_synthesis -clk_nets $tree_net -sink_clustering_enable -sink_clusterin
   -balance_levels \
   -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# a leaf of the registers' tree whose registers spread beyond the
+# clustering diameter gets a clone for each further cluster, fed from the
+# leaf's own input: the builder left two leaves of 20 registers spread over
+# 116 and 125 um, whose far registers' clock slew read 85.1 ps at TT
+# against sign-off's 60 ps (run r11)
+set leaf_span_limit [ord::microns_to_dbu 50]
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 2 || [sink_span $sinks] <= $leaf_span_limit} {
+    continue
+  }
+  set leaf [$driver getInst]
+  set input [[$leaf findITerm A] getNet]
+  set groups [cluster_sinks $sinks 20 20 $leaf_span_limit]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set name [$leaf getName]_split$index
+    set clone [odb::dbInst_create $block $leaf_master $name]
+    [$clone findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$clone findITerm Y] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $output
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+  }
+  puts [format "leaf %s: %d registers over %.1f um in %d clusters" [$leaf getName] [llength $sinks] \
+    [ord::dbu_to_microns [sink_span $sinks]] [llength $groups]]
+}
+global_connect
+detailed_placement
 
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc

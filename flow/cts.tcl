@@ -269,13 +269,15 @@ clock_tree_synthesis -clk_nets $tree_net -sink_clustering_enable -sink_clusterin
   -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
-# a leaf of the registers' tree whose registers spread beyond the
-# clustering diameter gets a clone for each further cluster, fed from the
-# leaf's own input: the builder left two leaves of 20 registers spread over
-# 116 and 125 um, whose far registers' clock slew read 85.1 ps at TT
-# against sign-off's 60 ps (run r11)
-set leaf_span_limit [ord::microns_to_dbu 50]
+# a leaf of the tree whose registers spread over leaf_span_limit gets a
+# clone for each further cluster of them, fed from the leaf's own input.
+# The builder left two leaves of 20 registers spread over 116 and 125 um,
+# and the far registers of the first read 85.1 ps of clock slew at TT
+# against sign-off's 60 ps (run r11); r09's widest register leaf spread
+# less than 75 um and the banks' spread at most 64 um, and both passed.
+set leaf_span_limit [ord::microns_to_dbu 80]
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set leaves_split 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
@@ -317,9 +319,12 @@ foreach net [$block getNets] {
   }
   puts [format "leaf %s: %d registers over %.1f um in %d clusters" [$leaf getName] [llength $sinks] \
     [ord::dbu_to_microns [sink_span $sinks]] [llength $groups]]
+  incr leaves_split
 }
-global_connect
-detailed_placement
+if {$leaves_split} {
+  global_connect
+  detailed_placement
+}
 
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc

@@ -37,7 +37,14 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin 10
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair.rpt
+# the incremental route reroutes only the changed nets around the fixed
+# ones; where it ends congested (run r12's top, GRT-0116), the repaired
+# design is routed again in full, which stops on overflow as above
+if {[catch {global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair.rpt} message]} {
+  puts "incremental global route after the repair failed: $message"
+  puts "global route of the repaired design in full"
+  global_route -congestion_iterations 50 -congestion_report_file $build/reports/7_congestion_full.rpt -verbose
+}
 check_placement -verbose
 
 # the global route checkpoint, where a floorplan or placement change is

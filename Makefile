@@ -33,7 +33,10 @@ define run
 	@cd $(CURDIR) && $(3) > build/$(1)/logs/$(2).log 2>&1 || { tail -n 20 build/$(1)/logs/$(2).log; false; }
 endef
 
-openroad = DESIGN=$(1) $(3) openroad -threads $(THREADS) -no_init -no_splash -exit flow/$(2).tcl
+# with address-space randomisation, the tree stage's mirroring step gave one
+# of two results on the same input (2 of 6 runs differed, 0 of 6 without it:
+# run r13), so the stages run with it off
+openroad = DESIGN=$(1) $(3) setarch $(shell uname -m) -R openroad -threads $(THREADS) -no_init -no_splash -exit flow/$(2).tcl
 
 # one ECO round on $(1)'s routed database $(2), written as $(3), with setup
 # and hold margins $(4) and $(5) in ps. The first round restitches and

@@ -296,6 +296,19 @@ foreach net [$block getNets] {
   set leaf [$driver getInst]
   set input [[$leaf findITerm A] getNet]
   set groups [cluster_sinks $sinks 20 20 $leaf_span_limit]
+  # the leaf keeps the first cluster and moves to its centre: left where
+  # the builder put it, the leaf drove its remaining registers from up to
+  # 90 um away (run r13's first tree stage, 82 ps of clock slew at TT
+  # estimated at four of them)
+  set sum_x 0
+  set sum_y 0
+  foreach sink [lindex $groups 0] {
+    lassign $sink iterm x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $leaf setLocation [expr {$sum_x / [llength [lindex $groups 0]]}] [expr {$sum_y / [llength [lindex $groups 0]]}]
+  $leaf setPlacementStatus PLACED
   set index 0
   foreach group [lrange $groups 1 end] {
     incr index

@@ -33,7 +33,10 @@ define run
 	@cd $(CURDIR) && $(3) > build/$(1)/logs/$(2).log 2>&1 || { tail -n 20 build/$(1)/logs/$(2).log; false; }
 endef
 
-openroad = DESIGN=$(1) $(3) openroad -threads $(THREADS) -no_init -no_splash -exit flow/$(2).tcl
+# with address-space randomisation, the tree stage's mirroring step gave one
+# of two results on the same input (2 of 6 runs differed, 0 of 6 without it:
+# run r13), so the stages run with it off
+openroad = DESIGN=$(1) $(3) setarch $(shell uname -m) -R openroad -threads $(THREADS) -no_init -no_splash -exit flow/$(2).tcl
 
 # one ECO round on $(1)'s routed database $(2), written as $(3), with setup
 # and hold margins $(4) and $(5) in ps. The first round restitches and
@@ -126,7 +129,7 @@ top_sdc := constraints/l2tlb.func.sdc constraints/l2tlb.shift.sdc
 bank_views := build/l2tlb_bank/l2tlb_bank.lef build/l2tlb_bank/l2tlb_bank_SS.lib \
   build/l2tlb_bank/l2tlb_bank_TT.lib build/l2tlb_bank/l2tlb_bank_FF.lib build/l2tlb_bank/scan_chains.txt
 
-$(eval $(call level,bank,l2tlb_bank,$(bank_rtl),$(bank_sdc),,,7_route))
+$(eval $(call level,bank,l2tlb_bank,$(bank_rtl),$(bank_sdc),,,7_eco))
 $(eval $(call level,top,l2tlb,$(top_rtl),$(top_sdc),$(bank_views),build/l2tlb_bank/8_final.gds,7_eco))
 
 # the routed bank's abstract and timing views for the top, one corner a session

@@ -33,9 +33,11 @@ define run
 	@cd $(CURDIR) && $(3) > build/$(1)/logs/$(2).log 2>&1 || { tail -n 20 build/$(1)/logs/$(2).log; false; }
 endef
 
-# with address-space randomisation, the tree stage's mirroring step gave one
-# of two results on the same input (2 of 6 runs differed, 0 of 6 without it:
-# run r13), so the stages run with it off
+# the tree stage's mirroring step gives one of two results on the same input,
+# as the program's memory lies: with address-space randomisation, 2 of 6
+# runs differed; without it, 8 runs from a shell all gave one result and
+# the build under make the other (run r13). The stages run with it off, which
+# does not make a build repeat in another environment.
 openroad = DESIGN=$(1) $(3) setarch $(shell uname -m) -R openroad -threads $(THREADS) -no_init -no_splash -exit flow/$(2).tcl
 
 # one ECO round on $(1)'s routed database $(2), written as $(3), with setup

@@ -22,7 +22,7 @@ Buses
 
 Slack is each bus's worst in ps, in ``func`` mode unless the row says
 ``shift``, from ``make bus-report`` on the final netlists and extracted
-parasitics of both levels of run r09. The sessions read the SRAMs'
+parasitics of both levels of run r13. The sessions read the SRAMs'
 typical-only views at every corner, so every timing figure of this
 chapter is an estimate. Paths that start or end at an SRAM, those of the
 2 MiB array buses among them, depend on those views most, and every clock
@@ -51,10 +51,10 @@ insertion below).
      - M5 and M7 pins on the north and south edges, M2 to M7 in the spine
      - 1
      - none
-     - 101.2
-     - 22.1
-     - 323.1
-     - 11.6
+     - 97.6
+     - 23.7
+     - 324.8
+     - 12.2
    * - Core response
      - port response FIFOs to ``core<p>_rsp_*`` pins; ready back
      - 4 x 66
@@ -62,10 +62,10 @@ insertion below).
      - M5 and M7 pins on the north and south edges, M2 to M7 in the spine
      - 0
      - none
-     - 141.7
-     - 51.6
-     - 345.9
-     - 20.8
+     - 80.1
+     - 131.5
+     - 316.1
+     - 55.8
    * - Issue
      - issue registers to the bank input registers
      - 4 x 122
@@ -73,10 +73,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the bank pins
      - 0
      - none
-     - 350.0
-     - 139.4
-     - 642.8
-     - 50.4
+     - 340.5
+     - 166.7
+     - 667.2
+     - 63.7
    * - Result
      - bank result registers to the port response FIFOs and miss FIFOs
      - 4 x 49
@@ -84,10 +84,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the bank pins
      - 0
      - none
-     - 25.5
-     - 280.2
-     - 426.0
-     - 154.0
+     - 17.8
+     - 277.7
+     - 424.7
+     - 153.3
    * - 2 MiB array inputs
      - issue registers and the merge's key copy to the 2 MiB array
      - 4 x 103
@@ -95,10 +95,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the SRAM pins
      - 0
      - none
-     - 161.7
-     - 35.1
-     - 544.0
-     - 12.8
+     - 168.8
+     - 41.3
+     - 559.1
+     - 11.2
    * - 2 MiB array outputs
      - 2 MiB result registers to the port response FIFOs and miss FIFOs
      - 4 x 40
@@ -106,10 +106,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the SRAM pins
      - 0
      - none
-     - 26.5
-     - 70.0
-     - 424.8
-     - 17.3
+     - 44.7
+     - 64.3
+     - 470.0
+     - 24.6
    * - Walker request
      - walker interface to ``walker_req_*`` pins; ready back
      - 82
@@ -118,10 +118,10 @@ insertion below).
        ``u_bank1`` and ``u_bank3``
      - 1
      - none
-     - 31.5
-     - 65.6
-     - 207.3
-     - 34.3
+     - 20.6
+     - 51.2
+     - 193.9
+     - 14.8
    * - Walker packet
      - ``walker_pkt_*`` pins through a port buffer in the east strip and
        the feedthrough of ``u_bank1`` to the walker interface; ready back
@@ -131,10 +131,10 @@ insertion below).
        to M6 in ``u_bank1``, M2 to M7 in the spine
      - 0
      - ``u_bank1``
-     - 37.4
-     - 63.2
-     - 181.1
-     - 25.0
+     - 35.7
+     - 40.4
+     - 181.0
+     - 22.5
    * - Feedthrough
      - ``u_bank1`` ``feed_in`` pins on its outer edge to its ``feed_out``
        pins on the interface edge, 8 to 48 um up
@@ -147,10 +147,10 @@ insertion below).
        buffer, and ``feed_out`` goes to the walker interface. ``u_bank0``,
        ``u_bank2``, ``u_bank3``: every ``feed_in`` pin tied low by a
        ``TIELOx1_ASAP7_75t_L``, every ``feed_out`` pin open
-     - 37.4
-     - 63.2
-     - 181.1
-     - 25.0
+     - 35.7
+     - 40.4
+     - 181.0
+     - 22.5
    * - Reset
      - reset distribution register to each bank's local reset register
      - 4 x 1
@@ -158,10 +158,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the bank pins
      - 0
      - none
-     - 281.5
-     - 328.4
-     - 612.5
-     - 156.4
+     - 306.7
+     - 407.7
+     - 649.6
+     - 182.2
    * - Scan (``shift``)
      - ``scan_in`` pins to each bank's four chains, and on from the bank's
        ``scan_out`` pins to top chain flops
@@ -170,10 +170,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the bank pins
      - 0
      - none
-     - 6340.0
-     - 67.4
-     - 6593.4
-     - 16.3
+     - 6343.7
+     - 73.4
+     - 6618.3
+     - 17.5
    * - Scan enable (``shift``)
      - ``scan_en`` pin to the test enable of every clock gate, 1,038 at the
        top and 278 in each bank
@@ -183,10 +183,10 @@ insertion below).
        pins
      - 0
      - none
-     - 5454.9
-     - 258.9
-     - 6078.0
-     - 164.5
+     - 5380.4
+     - 230.6
+     - 6079.8
+     - 140.2
 
 The walker packet and the feedthrough rows share their worst paths, since
 every packet path runs through the feedthrough. Each packet input passes
@@ -195,12 +195,12 @@ fixes it in the east strip, in the row at the height of its ``feed_in``
 pin, and puts the port on M4 at that height, so that port, buffer and bank
 pin line up. Both nets are kept out of repair. The feedthrough's own
 delay, from a ``feed_in`` pin's first cell in ``u_bank1`` to the
-``feed_out`` pin's driver, is at most 107.8 ps at SS and 57.8 ps at FF,
+``feed_out`` pin's driver, is at most 129.2 ps at SS and 98.5 ps at FF,
 against the specification's 150 ps.
 
 ``func`` mode times the scan paths too, since it times the scan input of
-every flop. There the scan bus has 47.2 ps of setup and 67.4 ps of hold at
-SS, 300.1 ps of setup and 16.3 ps of hold at FF. Each chain is stitched in
+every flop. There the scan bus has 46.6 ps of setup and 73.4 ps of hold at
+SS, 324.2 ps of setup and 17.5 ps of hold at FF. Each chain is stitched in
 the placement stage in the order of the RTL (port, bank chain, top flops,
 ``scan_out``), so the path from a ``scan_in`` pin to its bank is placed
 and repaired like any other bus. The scan inputs of the banks still arrive
@@ -233,67 +233,67 @@ their clock pins.
      - Clock at SS
      - Clock at FF
    * - Core request
-     - 696
-     - 329.4 to 482.2, mean 400.6
-     - 209.4 to 316.0, mean 253.6
+     - 702
+     - 349.1 to 462.7, mean 415.6
+     - 218.9 to 289.7, mean 259.9
    * - station ``g_port*.u_port.skid_*``
      - 324
-     - 358.2 to 453.9, mean 400.6
-     - 225.9 to 291.2, mean 253.0
+     - 353.1 to 460.2, mean 418.7
+     - 218.9 to 288.2, mean 261.8
    * - Core response
      - 347
-     - 324.4 to 443.6, mean 394.8
-     - 205.1 to 288.5, mean 249.4
+     - 338.8 to 461.0, mean 408.9
+     - 213.3 to 288.3, mean 255.1
    * - Issue
      - 1104
-     - 352.3 to 470.8, mean 407.4
-     - 223.2 to 300.0, mean 259.5
+     - 354.1 to 470.1, mean 422.7
+     - 220.1 to 304.2, mean 268.2
    * - Result
-     - 3133
-     - 324.3 to 468.9, mean 394.2
-     - 205.0 to 304.9, mean 248.3
+     - 3137
+     - 338.7 to 474.4, mean 412.1
+     - 213.2 to 308.2, mean 256.9
    * - 2 MiB array inputs
      - 817
-     - 348.6 to 469.5, mean 404.1
-     - 218.7 to 306.6, mean 257.3
+     - 352.0 to 468.8, mean 417.6
+     - 219.1 to 304.1, mean 262.8
    * - 2 MiB array outputs
      - 2707
-     - 351.2 to 485.1, mean 400.4
-     - 221.2 to 318.4, mean 253.5
+     - 351.7 to 472.8, mean 413.6
+     - 218.7 to 307.0, mean 258.6
    * - Walker request
      - 160
-     - 359.8 to 436.7, mean 400.5
-     - 233.4 to 282.4, mean 259.3
+     - 388.9 to 462.8, mean 425.7
+     - 253.8 to 303.8, mean 279.0
    * - station ``u_walker.skid_*``
      - 80
-     - 359.8 to 436.5, mean 400.6
-     - 233.4 to 282.3, mean 259.4
+     - 389.0 to 462.8, mean 425.8
+     - 254.0 to 303.8, mean 279.1
    * - Walker packet
      - 130
-     - 360.6 to 463.8, mean 415.2
-     - 233.2 to 305.2, mean 271.4
+     - 361.5 to 467.7, mean 405.7
+     - 224.1 to 305.0, mean 259.0
    * - Feedthrough
      - 130
-     - 360.6 to 463.8, mean 415.2
-     - 233.2 to 305.2, mean 271.4
+     - 361.5 to 467.7, mean 405.7
+     - 224.1 to 305.0, mean 259.0
    * - Reset
      - 5
-     - 381.1 to 443.4, mean 412.5
-     - 242.8 to 283.6, mean 262.7
+     - 352.0 to 461.4, mean 417.9
+     - 219.1 to 296.7, mean 266.5
    * - Scan
      - 48
-     - 351.7 to 464.1, mean 401.1
-     - 223.5 to 293.8, mean 258.0
+     - 360.6 to 462.6, mean 410.7
+     - 229.2 to 304.3, mean 262.2
    * - Scan enable
-     - 2150
-     - 324.0 to 426.2, mean 367.6
-     - 204.5 to 284.2, mean 237.9
+     - 2193
+     - 320.8 to 430.2, mean 378.2
+     - 205.0 to 277.6, mean 242.0
 
-The latest arrival is 485.1 ps at SS and 318.4 ps at FF, at registers of
-the 2 MiB array output bus, against the specification's insertion cap of
-600 ps, so the cap covers every station and every bus end with 114.9 ps to
-spare. The stations themselves are clocked by 453.9 ps (port request skid
-registers) and 436.5 ps (walker request skid registers) at SS.
+The latest arrival is 474.4 ps at SS and 308.2 ps at FF, at registers of
+the result bus, against the specification's insertion cap of
+600 ps, so the cap covers every station and every bus end with 125.6 ps to
+spare. The stations themselves are clocked by 460.2 ps (port request skid
+registers) and 462.8 ps (walker request skid registers) at SS.
 
 Path selection
 --------------
@@ -313,12 +313,12 @@ worst over its queries.
    * - Bus
      - Modes
      - Queries
-     - Paths (r09)
+     - Paths (r13)
    * - Core request
      - ``func``
      - ``-from`` ports ``core*_req_valid core*_req_data*``;
        ``-to`` ports ``core*_req_ready``
-     - 700
+     - 706
    * - Core response
      - ``func``
      - ``-to`` ports ``core*_rsp_valid core*_rsp_data*``;
@@ -331,7 +331,7 @@ worst over its queries.
    * - Result
      - ``func``
      - ``-through`` pins ``u_bank*/result_*``
-     - 2,937
+     - 2,941
    * - 2 MiB array inputs
      - ``func``
      - ``-from`` every register clock pin outside ``g_lane*.u_array2m.*``
@@ -370,7 +370,7 @@ worst over its queries.
    * - Scan enable
      - ``shift``
      - ``-from`` port ``scan_en``
-     - 2,150
+     - 2,193
 
 A session must find paths for every bus of its mode. In ``func`` mode
 ``scan_en`` is held at 0, so the scan enable has no path there, and in
@@ -405,7 +405,8 @@ SDC needs (bank alone) or what the top's paths need (flat). A tied-off
 feedthrough copy has no timing, so only ``u_bank1``'s 129 ``feed_in`` and
 ``feed_out`` pins are counted. The latest time and the tightest need of a
 group can belong to different pins, so they do not give its slack. Figures
-are from run r09, in ps.
+are from run r13, in ps; its bank is run r11's, which r13 used byte for
+byte.
 
 .. list-table::
    :header-rows: 1
@@ -422,82 +423,82 @@ are from run r09, in ps.
      - ``func``
      - 488 of 488
      - arrives 0 to 550
-     - arrives -16.6 to 574.3, needed by 696.5, slack 124.0
-     - arrives 66.8 to 382.5, needed by 696.7, slack 350.0
-     - arrives -9.1 to 563.2, needed by 830.5, slack 268.2
-     - arrives 24.1 to 209.9, needed by 829.3, slack 642.8
+     - arrives -15.5 to 573.6, needed by 691.3, slack 120.1
+     - arrives 89.5 to 377.3, needed by 687.2, slack 340.5
+     - arrives -8.5 to 562.7, needed by 831.8, slack 270.4
+     - arrives 35.9 to 205.1, needed by 830.1, slack 667.2
    * - ``result_*``
      - ``func``
      - 196 of 196
      - leaves 0 to 250
-     - leaves 114.2 to 222.1, needed by 232.8, slack 14.6
-     - leaves 100.0 to 241.2, needed by 232.7, slack 25.5
-     - leaves 64.4 to 127.2, needed by 225.2, slack 101.6
-     - leaves 54.5 to 137.8, needed by 539.0, slack 426.0
+     - leaves 122.7 to 212.6, needed by 235.9, slack 23.5
+     - leaves 109.5 to 235.5, needed by 227.5, slack 17.8
+     - leaves 72.3 to 123.0, needed by 228.4, slack 105.6
+     - leaves 63.0 to 134.2, needed by 553.8, slack 424.7
    * - ``feed_in*``
      - ``func``
      - 129 of 516
      - arrives 0 to 550
-     - arrives -10.2 to 586.4, needed by 587.5, slack 6.1
-     - arrives -5.3 to 622.6, needed by 656.6, slack 37.4
-     - arrives -5.5 to 569.5, needed by 615.2, slack 48.1
-     - arrives -8.3 to 587.7, needed by 767.1, slack 181.1
+     - arrives -9.0 to 585.4, needed by 585.5, slack 5.2
+     - arrives 4.9 to 633.0, needed by 663.3, slack 35.7
+     - arrives -4.8 to 569.1, needed by 609.6, slack 43.1
+     - arrives 0.1 to 595.1, needed by 773.0, slack 181.0
    * - ``feed_out*``
      - ``func``
      - 129 of 516
      - leaves 0 to 730
-     - leaves 41.4 to 691.3, needed by 652.9, slack 6.1
-     - leaves 46.6 to 728.5, needed by 729.1, slack 37.4
-     - leaves 23.8 to 625.2, needed by 650.3, slack 48.1
-     - leaves 21.3 to 644.5, needed by 805.2, slack 181.1
+     - leaves 64.8 to 710.8, needed by 715.6, slack 5.2
+     - leaves 73.3 to 756.6, needed by 774.1, slack 35.7
+     - leaves 41.9 to 665.3, needed by 708.2, slack 43.1
+     - leaves 44.4 to 690.7, needed by 863.3, slack 181.0
    * - ``rst_n``
      - ``func``
      - 4 of 4
      - arrives 0 to 300
-     - arrives -16.0 to 319.9, needed by 808.2, slack 488.4
-     - arrives 241.3 to 527.2, needed by 804.9, slack 281.5
-     - arrives -8.9 to 310.9, needed by 886.8, slack 575.9
-     - arrives 118.1 to 277.6, needed by 885.5, slack 612.5
+     - arrives -14.0 to 320.0, needed by 785.0, slack 465.0
+     - arrives 305.4 to 480.8, needed by 782.7, slack 306.7
+     - arrives -7.7 to 310.9, needed by 882.5, slack 571.6
+     - arrives 144.8 to 232.3, needed by 881.5, slack 649.6
    * - ``scan_en``
      - ``shift``
      - 4 of 4
      - arrives 0 to 3000
-     - arrives -4.8 to 3026.3, needed by 9415.0, slack 6388.7
-     - arrives 229.9 to 3500.0, needed by 9396.5, slack 5896.5
-     - arrives -4.8 to 3012.6, needed by 9669.1, slack 6656.6
-     - arrives 142.7 to 3297.9, needed by 9658.0, slack 6362.0
+     - arrives 5.5 to 3037.2, needed by 9432.1, slack 6394.9
+     - arrives 295.9 to 3664.3, needed by 9413.9, slack 5751.4
+     - arrives 4.4 to 3022.3, needed by 9673.9, slack 6651.7
+     - arrives 171.5 to 3380.2, needed by 9661.9, slack 6283.0
    * - ``scan_in*``
      - ``shift``
      - 16 of 16
      - arrives 0 to 3000
-     - arrives -5.1 to 3027.3, needed by 9803.6, slack 6776.5
-     - arrives 241.9 to 3471.9, needed by 9786.9, slack 6340.0
-     - arrives -4.9 to 3013.1, needed by 9887.1, slack 6874.0
-     - arrives 125.3 to 3293.9, needed by 9875.7, slack 6593.4
+     - arrives 4.2 to 3037.0, needed by 9808.4, slack 6773.0
+     - arrives 244.8 to 3470.4, needed by 9793.5, slack 6343.7
+     - arrives 3.6 to 3022.1, needed by 9889.9, slack 6868.6
+     - arrives 125.3 to 3271.2, needed by 9879.3, slack 6618.3
    * - ``scan_in*``
      - ``func``
      - 16 of 16
      - arrives 0 to 300
-     - arrives -16.4 to 320.7, needed by 803.6, slack 483.1
-     - arrives 232.2 to 764.7, needed by 786.9, slack 47.2
-     - arrives -9.1 to 311.3, needed by 887.1, slack 575.8
-     - arrives 116.8 to 587.3, needed by 875.7, slack 300.1
+     - arrives -15.4 to 319.8, needed by 808.4, slack 490.2
+     - arrives 238.6 to 767.5, needed by 793.5, slack 46.6
+     - arrives -8.4 to 310.8, needed by 889.9, slack 579.9
+     - arrives 120.0 to 565.3, needed by 879.3, slack 324.2
    * - ``scan_out*``
      - ``shift``
      - 16 of 16
      - leaves 0 to 7000
-     - leaves 81.2 to 176.6, needed by 6983.1, slack 6806.5
-     - leaves 69.3 to 201.6, needed by 9707.1, slack 9556.1
-     - leaves 36.0 to 86.9, needed by 6971.2, slack 6884.3
-     - leaves 26.5 to 97.3, needed by 9813.8, slack 9742.1
+     - leaves 106.3 to 196.4, needed by 7003.1, slack 6806.7
+     - leaves 92.7 to 219.0, needed by 9730.4, slack 9515.0
+     - leaves 50.9 to 96.7, needed by 6989.7, slack 6893.0
+     - leaves 41.1 to 108.0, needed by 9822.0, slack 9715.1
    * - ``scan_out*``
      - ``func``
      - 16 of 16
      - leaves 0 to 700
-     - leaves 81.2 to 176.6, needed by 676.5, slack 499.9
-     - leaves 69.3 to 201.6, needed by 707.1, slack 556.1
-     - leaves 36.0 to 86.9, needed by 669.5, slack 582.6
-     - leaves 26.5 to 97.3, needed by 813.8, slack 742.1
+     - leaves 106.3 to 196.4, needed by 685.9, slack 489.5
+     - leaves 92.7 to 219.0, needed by 730.4, slack 515.0
+     - leaves 50.9 to 96.7, needed by 678.4, slack 581.7
+     - leaves 41.1 to 108.0, needed by 822.0, slack 715.1
 
 .. list-table::
    :header-rows: 1
@@ -509,44 +510,44 @@ are from run r09, in ps.
      - Slew, FF, bank alone and flat
    * - ``issue_*``
      - BUFx4_ASAP7_75t_R drive
-     - 276 BUFx2_ASAP7_75t_R, 85 BUFx3_ASAP7_75t_R, 84 BUFx5_ASAP7_75t_R, 37 BUFx6f_ASAP7_75t_R, 3 INVx1_ASAP7_75t_L, 3 BUFx2_ASAP7_75t_L
-     - 20.9 and 35.8
-     - 10.2 and 20.4
+     - 246 BUFx2_ASAP7_75t_R, 117 BUFx3_ASAP7_75t_R, 60 BUFx5_ASAP7_75t_R, 59 BUFx6f_ASAP7_75t_R, 3 BUFx2_ASAP7_75t_L, 3 INVx1_ASAP7_75t_L
+     - 21.3 and 36.0
+     - 10.5 and 19.2
    * - ``result_*``
      - 4 fF load
-     - 14.5 fF
-     - 54.5 and 112.2
-     - 24.2 and 49.2
+     - 18.4 fF
+     - 28.1 and 106.7
+     - 14.7 and 52.5
    * - ``feed_in*``
      - BUFx4_ASAP7_75t_R drive
      - 129 BUFx2_ASAP7_75t_L
-     - 42.1 and 58.8
-     - 21.9 and 31.2
+     - 41.3 and 57.7
+     - 22.1 and 30.7
    * - ``feed_out*``
      - 4 fF load
-     - 43.1 fF
-     - 74.9 and 83.9
-     - 30.4 and 29.5
+     - 12.3 fF
+     - 27.6 and 71.6
+     - 14.2 and 36.2
    * - ``rst_n``
      - BUFx4_ASAP7_75t_R drive
-     - 4 BUFx2_ASAP7_75t_R
-     - 15.8 and 30.6
-     - 7.1 and 14.3
+     - 3 BUFx3_ASAP7_75t_R, 1 BUFx2_ASAP7_75t_R
+     - 16.9 and 28.1
+     - 7.8 and 13.0
    * - ``scan_en``
      - BUFx4_ASAP7_75t_R drive
-     - 2 BUFx2_ASAP7_75t_R, 1 BUFx5_ASAP7_75t_R, 1 BUFx3_ASAP7_75t_R
-     - 15.6 and 28.2
-     - 7.0 and 13.2
+     - 2 BUFx5_ASAP7_75t_R, 2 BUFx3_ASAP7_75t_R
+     - 16.9 and 28.5
+     - 7.9 and 15.5
    * - ``scan_in*``
      - BUFx4_ASAP7_75t_R drive
-     - 12 BUFx2_ASAP7_75t_R, 4 BUFx2_ASAP7_75t_L
-     - 16.6 and 31.0
-     - 7.6 and 14.4
+     - 11 BUFx2_ASAP7_75t_R, 3 BUFx2_ASAP7_75t_L, 2 BUFx3_ASAP7_75t_R
+     - 16.7 and 34.6
+     - 7.7 and 16.7
    * - ``scan_out*``
      - 4 fF load
-     - 17.0 fF
-     - 71.3 and 144.0
-     - 31.3 and 60.0
+     - 13.4 fF
+     - 40.5 and 114.0
+     - 17.8 and 49.0
 
 .. list-table::
    :header-rows: 1
@@ -557,104 +558,73 @@ are from run r09, in ps.
      - Clock pin, FF
      - Flop mean, FF
    * - u_bank0
-     - 220.7 to 260.6
-     - 409.4
-     - 145.3 to 174.4
-     - 265.3
+     - 224.4 to 261.4
+     - 412.1
+     - 149.1 to 175.4
+     - 264.7
    * - u_bank1
-     - 221.0 to 261.0
-     - 409.4
-     - 146.0 to 175.3
-     - 265.9
+     - 220.4 to 257.0
+     - 407.5
+     - 145.6 to 171.6
+     - 260.9
    * - u_bank2
-     - 217.8 to 257.8
-     - 406.3
-     - 144.2 to 173.4
-     - 264.0
+     - 227.5 to 265.2
+     - 415.2
+     - 152.4 to 179.5
+     - 268.3
    * - u_bank3
-     - 215.5 to 255.4
-     - 404.1
-     - 142.9 to 172.1
-     - 262.9
+     - 221.1 to 258.4
+     - 408.7
+     - 147.9 to 174.7
+     - 263.8
 
-The clock pins meet their budget: at most 261.0 ps at SS against 280 ps,
-and the four late arrivals within 5.5 ps of each other against 20 ps
+The clock pins meet their budget: at most 265.2 ps at SS against 280 ps,
+and the four late arrivals within 8.2 ps of each other against 20 ps
 (``make clock-report``, which works from unrounded arrivals). A bank's
 mean flop clock comes about 169 ps after the midpoint of its pin's early
 and late arrivals at SS.
 
-The bank-alone slack in the table is the bank's own sign-off figure (the
-r04 figures below), which checks the measure. Against the budgets the flat
-top compares as follows:
+The bank-alone slack in the table comes from the bank's routed database
+alone against its SDC; the bank's own sign-off of that database reads
++5.2 ps of setup (the feedthrough) and +9.0 ps of hold overall (run r13).
+Against the budgets the flat top compares as follows:
 
-- ``issue_*`` arrive by 382.5 ps at SS, 191.8 ps earlier than the budget
-  allows at the bank's cells (574.3 ps).
-- ``result_*`` leave by 241.2 ps against 222.1 ps alone, since the loads
-  are up to 14.5 fF against 4 fF. The top needs them by 232.7 ps, as the
-  SDC does (232.8 ps), and the group keeps 25.5 ps of slack against
-  14.6 ps alone.
-- The walker packet reaches ``u_bank1``'s feedthrough 36.2 ps later than
-  the budget (622.6 against 586.4 ps). On its way from the port it passes
+- ``issue_*`` arrive by 377.3 ps at SS, 196.3 ps earlier than the budget
+  allows at the bank's cells (573.6 ps).
+- ``result_*`` leave by 235.5 ps against 212.6 ps alone, since the loads
+  are up to 18.4 fF against 4 fF. The top needs them by 227.5 ps, 8.4 ps
+  before the SDC does (235.9 ps), and the group keeps 17.8 ps of slack
+  against 23.5 ps alone.
+- The walker packet reaches ``u_bank1``'s feedthrough 47.6 ps later than
+  the budget (633.0 against 585.4 ps). On its way from the port it passes
   a strip buffer (``BUFx2_ASAP7_75t_L``), where the budget has a
   ``BUFx4_ASAP7_75t_R`` at the pin, and it reaches the bank's cells with
-  58.8 ps of slew against 42.1 ps. The top's packet registers need it
-  69.1 ps later than the bank's SDC does (656.6 against 587.5 ps), so the
-  feedthrough's slack grows from 6.1 to 37.4 ps. ``feed_out`` carries up
-  to 43.1 fF.
-- ``rst_n`` arrives 207.3 ps later than the budget (527.2 against
-  319.9 ps), with 281.5 ps of slack.
+  57.7 ps of slew against 41.3 ps. The top's packet registers need it
+  77.8 ps later than the bank's SDC does (663.3 against 585.5 ps), so the
+  feedthrough's slack grows from 5.2 to 35.7 ps. ``feed_out`` carries up
+  to 12.3 fF, since each walker packet output now has its buffer at its
+  pin.
+- ``rst_n`` arrives 160.8 ps later than the budget (480.8 against
+  320.0 ps), with 306.7 ps of slack.
 
-The scan inputs leave their budget. ``scan_in`` arrives up to 444.0 ps
-later than the budget in ``func`` (764.7 against 320.7 ps) and 444.6 ps
-later in ``shift``, and ``scan_en`` 473.7 ps later in ``shift``. Their
-slew at the bank's cells is at most 31.0 ps at SS, and ``scan_in`` keeps
-47.2 ps of setup slack in ``func``. The 10 ns shift period leaves more
-than 5.8 ns of slack in ``shift``.
+The scan inputs leave their budget. ``scan_in`` arrives up to 447.7 ps
+later than the budget in ``func`` (767.5 against 319.8 ps) and 433.4 ps
+later in ``shift``, and ``scan_en`` 627.1 ps later in ``shift``. Their
+slew at the bank's cells is at most 34.6 ps at SS, and ``scan_in`` keeps
+46.6 ps of setup slack in ``func``. The 10 ns shift period leaves more
+than 5.7 ns of slack in ``shift``.
 
-On ``issue_*`` and ``rst_n`` the flat slew at the bank's cells is 35.8 and
-30.6 ps, against 20.9 and 15.8 ps with the budget's driver. At the outputs the top's loads double the
-slew of ``result_*`` (112.2 against 54.5 ps) and ``scan_out*`` (144.0
-against 71.3 ps). The bank's timing views limit the slew at every data
-input to 40 ps, but they time the pin with its own capacitance only, so
-the top's sign-off, which times the banks through those views, does not
-see the slews of the flat figures.
+On ``issue_*`` and ``rst_n`` the flat slew at the bank's cells is 36.0 and
+28.1 ps, against 21.3 and 16.9 ps with the budget's driver. At the outputs
+the top's loads raise the slew of ``result_*`` (106.7 against 28.1 ps) and
+``scan_out*`` (114.0 against 40.5 ps). The bank's timing views limit the
+slew at every data input to 40 ps, but they time the pin with its own
+capacitance only, so the top's sign-off, which times the banks through
+those views, does not see the slews of the flat figures.
 
-The bank alone against the same SDC, as routed and extracted in r04 and
-signed off again unchanged for r08 and r09, gives the slack below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bank ports
-     - SS setup
-     - SS hold
-     - FF setup
-     - FF hold
-   * - ``issue_*`` in
-     - 124.0
-     - 32.3
-     - 268.2
-     - 11.6
-   * - ``result_*`` out
-     - 14.6
-     - 124.4
-     - 101.6
-     - 66.7
-   * - ``feed_in`` to ``feed_out``
-     - 6.1
-     - 66.6
-     - 48.1
-     - 40.5
-   * - ``rst_n`` in
-     - 488.4
-     - 64.4
-     - 575.9
-     - 26.2
-   * - ``scan_*`` (shift)
-     - 6776.5
-     - 58.2
-     - 6874.0
-     - 18.5
+The report gives setup slack for the bank alone but no hold slack by port
+group; the group figures of hold that this chapter gave up to release
+1.0.1 came from run r04's bank, which the bank of run r11 replaced.
 
 Bus report
 ----------
@@ -662,7 +632,13 @@ Bus report
 ``make bus-report`` runs ``scripts/bus_report.tcl`` in one ``sta`` session
 for each of ``func`` and ``shift`` at SS and FF on the flat top, then in
 the same four for the bank alone, 4 threads each, and writes the tables of
-this chapter to ``build/bus_report/buses.rst``. A session loads the design
+this chapter to ``build/bus_report/buses.rst``. ``python3
+scripts/bus_plan_update.py build/bus_report/buses.rst doc/bus_plan.rst
+RUN`` then writes them into this chapter: the tables of clock arrivals,
+bank port times, port drivers and bank clock pins row for row, each bus's
+four slack figures and each bus's path count. It stops without writing
+when a table or a row is missing or the report is another run's; the
+prose figures are written by hand from the same report. A session loads the design
 exactly as flat timing does (below), by sourcing
 ``scripts/flat_timing.tcl`` up to its loading step, so the same inputs and
 the same checks on them apply. ``TOP_NETLIST``, ``TOP_SPEF``,
@@ -672,8 +648,8 @@ The buses, their queries and stations are kept in ``scripts/buses.tcl``,
 which flat timing reads too. The two differ in one place: flat timing's
 2 MiB array queries also end at the SRAM pins, while the report's end at
 registers only, because ``all_registers`` does not return the SRAMs. On
-r09 both give the same worst slack for these buses.
-For r09 a flat session took 65 to 93 s and a bank session 11 s.
+r09 both gave the same worst slack for these buses.
+For r13 a flat session took 100 to 130 s and a bank session 10 to 14 s.
 
 A flat session finds the objects of every query of its mode before it
 times any, then searches each query for setup and for hold, collects the

@@ -4,9 +4,8 @@ Integration notes
 These notes are for the chip team that places the 32 copies of ``l2tlb``
 in the cluster floorplans, one copy a cluster. Every copy is the same
 hardened block with the same views, and each has its own clock tap, reset,
-scan chains and bump sites. Figures come from run r09, whose databases run
-r10 rebuilt from an empty folder byte for byte, unless a section
-names another run.
+scan chains and bump sites. Figures come from run r13 (release 1.1),
+unless a section names another run.
 
 Views
 -----
@@ -62,10 +61,9 @@ written from the ``func`` SDC with ``scan_en`` free, so that the scan ports
 are timed in both modes, and without the SDC's driving cells, which the
 timing model would otherwise count into every arc. The top's view is also
 written without the output loads, which the model would count twice, and
-without derates. The bank's view still carries the SDC's 4 fF output load,
-so its clock-to-output arcs read up to 14.6 ps late at SS (run r10); it is
-the view that the top was built and signed off with, and the fix waits for
-the next build. The top's Liberty is taken from flat timing because the
+without derates. The bank's view is written without the SDC's output load
+too: with it, its clock-to-output arcs had read up to 14.6 ps late at SS
+(run r10, release 1.0.1). The top's Liberty is taken from flat timing because the
 bank's views characterise each input at an ideal slew, which put the
 top's setup at the walker packet inputs up to 30.6 ps early (release 1.0).
 The bank's view limits the slew at every data input but ``feed_in`` to
@@ -112,7 +110,7 @@ The block's SDC budgets the core ports at 350 ps of input and output delay,
 the walker ports at 550 ps, and ``rst_n``, ``scan_en``, ``scan_in`` and
 ``scan_out`` at 300 ps, each against the mean clock arrival at the block's
 registers, and every port at 3,000 ps in ``shift``. In flat timing of run
-r09 that mean is 405.0 ps at SS and 260.1 ps at FF (``make bus-report``).
+r13 that mean is 413.6 ps at SS and 263.0 ps at FF (``make bus-report``).
 Inputs are driven by a ``BUFx4_ASAP7_75t_R``, and outputs carry 4 fF, the
 walker outputs 10 fF.
 The budgets assume that the neighbour registers its side of each port.
@@ -127,7 +125,7 @@ The block has one clock, ``clk``. Its insertion, from the pin to any flop
 or SRAM clock pin, is at most 600 ps. The cores and the fabric tap the same
 cluster tree at the block's insertion, so that the registers on both sides
 of a port see about the same edge. The port registers are clocked as
-follows (``make bus-report``, run r09, ps from the edge at ``clk``).
+follows (``make bus-report``, run r13, ps from the edge at ``clk``).
 
 .. list-table::
    :header-rows: 1
@@ -138,29 +136,29 @@ follows (``make bus-report``, run r09, ps from the edge at ``clk``).
      - FF, earliest to latest
      - FF, mean
    * - core request
-     - 329.4 to 482.2
-     - 400.6
-     - 209.4 to 316.0
-     - 253.6
+     - 349.1 to 462.7
+     - 415.6
+     - 218.9 to 289.7
+     - 259.9
    * - core response
-     - 324.4 to 443.6
-     - 394.8
-     - 205.1 to 288.5
-     - 249.4
+     - 338.8 to 461.0
+     - 408.9
+     - 213.3 to 288.3
+     - 255.1
    * - walker request
-     - 359.8 to 436.7
-     - 400.5
-     - 233.4 to 282.4
-     - 259.3
+     - 388.9 to 462.8
+     - 425.7
+     - 253.8 to 303.8
+     - 279.0
    * - walker packet
-     - 360.6 to 463.8
-     - 415.2
-     - 233.2 to 305.2
-     - 271.4
+     - 361.5 to 467.7
+     - 405.7
+     - 224.1 to 305.0
+     - 259.0
 
-Over the whole block the insertion is 489.0 ps at SS and 321.6 ps at FF,
-with 88.0 ps and 71.7 ps of skew (``make clock-report``, run r09). A tap
-near 400 ps at SS and 255 ps at FF therefore matches the port registers
+Over the whole block the insertion is 474.4 ps at SS and 308.2 ps at FF,
+with 75.7 ps and 57.6 ps of skew (``make clock-report``, run r13). A tap
+near 415 ps at SS and 265 ps at FF therefore matches the port registers
 within their spread. In scan shift the clock runs at 100 MHz with ``scan_en`` high,
 which also enables every clock gate.
 
@@ -214,7 +212,7 @@ stitches the chains in this order and writes their lengths to
    :header-rows: 1
 
    * - Chains
-     - Flops each (run r09)
+     - Flops each (run r13)
    * - 0
      - 1,482 (1,082 in ``u_bank0``)
    * - 1 to 15
@@ -237,10 +235,10 @@ a 16 um pad, 96 points a rail, listed in ``signoff/l2tlb.power.toml``
 origin must therefore lie on the cluster's bump grid.
 
 The static drop is budgeted at TT, with each SRAM at 1.5 mW, at 1% inside
-a bank and 2% at the top, each rail. Sign-off gives 0.43% in the bank
-(run r04, unchanged on the r08 RTL) and 1.42% at the top on both rails
-(9.96 mV on VSS, 9.95 mV on VDD, run r09), from the block's own 96 points
-a rail. The block draws 83.2 mW at TT on the workload run (r09), an
+a bank and 2% at the top, each rail. Sign-off gives 0.42% in the bank
+(run r13, the bank of r11) and 1.43% at the top on both rails
+(10.0 mV on VSS, 9.98 mV on VDD, run r13), from the block's own 96 points
+a rail. The block draws 83.5 mW at TT on the workload run (r13), an
 estimate.
 
 Figures on the SRAMs' typical-only views

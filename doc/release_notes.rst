@@ -1,6 +1,62 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 has the flow of branch ``next-build-3``, merged into ``main``,
+and the layouts of its build, run r13: ``make signoff`` at commit 11726bc
+with 12 threads (runs/r13-leaf-move.rst). The bank is run r11's, which
+r13 used byte for byte; the top was built from its tree stage on. The RTL
+is release 1.0's. ``signoff run`` printed SIGNOFF PASS for the bank (29
+checks) and for the top (30 checks), and the project's own checks passed.
+``signoff run --release`` on the same build (its own output folders)
+printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS l2tlb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS l2tlb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+What changed since 1.0.1:
+
+- Each walker packet output has its buffer at its pin, and the bank's
+  views are written without the SDC's output loads: ``make
+  check-handoff``, which failed on 1.0.1's views (``walker_pkt_ready``
+  16.1 ps early, the bank's clock-to-output arcs up to 14.6 ps late at
+  SS), passes on 1.1's views: every arc of both levels' Liberty at SS
+  and FF within 1.5 ps of flat timing.
+- The bank has the ECO stage on its routed database (setup +5.2 ps, hold
+  +9.0 ps at sign-off), and its reset synchronizer's first stage stands
+  beside its second.
+- The tree stage splits a register leaf that spreads over 80 um and moves
+  each part's driver to its registers, and the ECO feeds a lane SRAM that
+  is clocked late from a nearer tree net. The top's clock slew at TT is
+  57.6 ps against 60 ps (r11's build had failed it at 85.1 ps), and the
+  flat skew at SS is 75.7 ps, within the 80 ps aimed at (88.0 ps in 1.0.1).
+- The routing stage routes the repaired design in full when the
+  incremental global route after the repair ends congested (run r12's
+  stop).
+- The bus plan's tables are written from ``make bus-report`` by
+  ``scripts/bus_plan_update.py``.
+
+Figures (r13): top setup +16.4 ps and hold +7.8 ps at sign-off; flat
+``func`` +16.4 ps setup at SS and +7.8 ps hold at FF, ``shift`` +5,380.4
+and +7.8 ps; insertion 474.4 ps at SS and 308.2 ps at FF; top static drop
+1.43%, power 83.5 mW at TT (estimate); the bench on the final netlists
+2.62 lookups a cycle on the workload, 4.0 at peak and a hit latency of 5
+cycles.
+
+Open in 1.1:
+
+- The bank's skew share (59.9 ps at SS on the bank alone, against 50 ps);
+  runs/r13 locates its cause in the gate clones.
+- The tree stage's mirroring step gives one of two results on the same
+  input, so a build from an empty folder can differ from r13; such a build
+  of this release has not been run.
+- The two bank reset mutants and the SRAMs' typical-only views stay as in
+  1.0.
+
 Release 1.0.1
 -------------
 

@@ -306,9 +306,12 @@ for its routed bank, by a measure that its record does not name; the
 project's clock report on the
 bank alone (``make clock-report FLAT_DESIGN=l2tlb_bank``, every register
 and SRAM clock pin) reads 57.7 ps at SS on the bank of release 1.0 and
-59.9 ps on run r11's, so the bank's 50 ps is not met (runs/r11: the free
-registers' tree lands 17 ps after the gated registers, and a few gate
-clones lie early). The flat skew, which the 100 ps bounds, passes. The top's part is the spread of the four bank clock pins
+59.9 ps on run r11's, which release 1.1 (run r13) uses, so the bank's
+50 ps is not met. The free registers' tree lands 17 ps after the gated
+registers, and the gate clones' clock pins arrive over 49 ps while a
+clone's own delay grows from 24 to 45 ps with its 1 to 20 registers
+(runs/r11 and runs/r13). The flat skew, which the 100 ps bounds, passes:
+75.7 ps at SS in run r13. The top's part is the spread of the four bank clock pins
 (13.9 ps in run r08) and the distance between the banks' registers and
 the top's own, which the tree stage holds to within half a delay buffer
 (about 13 ps), so 30 ps covers it. The plan's first split of 40 and 40 ps

@@ -181,6 +181,26 @@ routing. Figures that rest on the SRAMs' typical-only views
      - not run
      - as r11
 
+   * - r13-leaf-move (r13a)
+     - l2tlb
+     - branch ``next-build-3`` at eeed667: the routing stage's fallback routed the repaired top in full (GRT-0116 in the incremental route); detailed route clean; stopped in the ECO (one split leaf 68 to 91 um from its registers)
+     - +3.2 (global route)
+     - 0 (global route)
+     - +5.0 (global route)
+     - 0 (963,920 um after the fallback)
+     - 0 router violations
+     - as r11
+
+   * - r13-leaf-move (r13b)
+     - both
+     - commit 11726bc: split leaves moved to their clusters; bank as r11, top from the tree stage, two ECO rounds, final; SIGNOFF PASS on both levels, flat timing and clock report pass
+     - bank +5.2, top +16.4 (sign-off); +16.4 (flat)
+     - 0
+     - bank +9.0, top +7.8 (sign-off); +7.8 (flat, FF)
+     - 0
+     - pass (sign-off drc and lvs)
+     - as r09 (165,987 um2 die); flat skew 75.7 ps at SS
+
 Records:
 
 - `r01-first-synthesis.rst`
@@ -195,3 +215,4 @@ Records:
 - `r10-clean-build.rst` (also trial r10b)
 - `r11-next-build.rst` (also trials r11c and r11d)
 - `r12-leaf-split.rst`
+- `r13-leaf-move.rst` (release 1.1)

@@ -205,7 +205,7 @@ early: bank-place $(TOP_EARLY) macro-libs
 .PHONY: early
 
 # the test command named in the README: every step runs, and the last line counts them
-CI_STEPS ?= bench ci-flow early
+CI_STEPS ?= bench ci-flow early bus-plan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -220,7 +220,8 @@ ci-bench: macro-libs
 	signoff run signoff/l2tlb_bank.toml --only lock,design,coverage --out build/ci/l2tlb_bank
 ci-ci-flow: ci-flow
 ci-early: early
-.PHONY: ci-bench ci-ci-flow ci-early
+ci-bus-plan: bus-plan-selftest
+.PHONY: ci-bench ci-ci-flow ci-early ci-bus-plan
 
 FORCE:
 .PHONY: FORCE

@@ -638,7 +638,12 @@ RUN`` then writes them into this chapter: the tables of clock arrivals,
 bank port times, port drivers and bank clock pins row for row, each bus's
 four slack figures and each bus's path count. It stops without writing
 when a table or a row is missing or the report is another run's; the
-prose figures are written by hand from the same report. A session loads the design
+prose figures are written by hand from the same report. ``make
+bus-plan-selftest`` checks that this chapter holds run r13's report
+(``tests/cases/bus_plan/buses_r13.rst``, written by ``make bus-report``),
+and that the updater stops on that report with a row removed and when
+named for another run; it failed on this chapter as it stood with run
+r09's figures. A session loads the design
 exactly as flat timing does (below), by sourcing
 ``scripts/flat_timing.tcl`` up to its loading step, so the same inputs and
 the same checks on them apply. ``TOP_NETLIST``, ``TOP_SPEF``,

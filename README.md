@@ -100,11 +100,11 @@ ASAP7 kit with ORFS in `$FLOW_HOME`. Rumur is needed only for `make model`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | sign-off's lock, design, bench and mutant checks; the bank through placement with the floorplan check, the four-state reset simulation and the checks' self-tests; `signoff --early` on both levels |
+| `make ci` | sign-off's lock, design, bench and mutant checks; the bank through placement with the floorplan check, the four-state reset simulation and the checks' self-tests; `signoff --early` on both levels; the bus plan's self-test |
 | `make signoff` | both levels to GDS, `signoff run` on each level, then the project's own checks on the final databases; one line a level and script at the end (`SIGNOFF_THREADS`, default 12) |
 | `make handoff`, `make check-handoff` | the hand-off views in `build/handoff/` with their manifest, and their read-back and comparison with flat timing; `-selftest` damages them |
 | `make netlist-bench` | the bench's workload and peak runs on the final netlists of both levels, against the specification's figures |
-| `make bus-report` | each bus's paths, slack, stations and clock insertion, and the bank port budgets, from flat timing |
+| `make bus-report` | each bus's paths, slack, stations and clock insertion, and the bank port budgets, from flat timing; `scripts/bus_plan_update.py` writes them into the bus plan, and `make bus-plan-selftest` (in CI) checks that the plan holds r13's report and that the updater stops on bad reports |
 | `make bank-place`, `make top-place` | a level through placement; also `-synth`, `-floorplan`, `-scan`, `-pdn` |
 | `make bank-final`, `make top-final` | a level through clock tree, routing, final database and GDS; the top's final stage reads the ECO stage's database |
 | `make top-eco` | two ECO rounds on the routed top: extraction, scripted edits and repairs, rerouting |

@@ -73,13 +73,16 @@ bench on the final netlists, the hand-off views (`make handoff`) and their
 check against flat timing (`make check-handoff` passes on r13's views, every arc within 1.5 ps). Open, none of it in
 `signoff/pending`:
 
-- The bank's skew share is unmet: measured on the bank alone, the bank
-  that r11 built and r13 uses reads 59.9 ps at SS against its 50 ps share
-  of the flat 100 ps (runs/r11). r13 locates the cause in the tree stage:
-  the gate clones' clock pins arrive over 49 ps, one hangs on an H-tree
-  buffer, and a clone's own delay runs from 24 to 45 ps with its load of
-  1 to 20 registers (runs/r13). The flat figures, which the specification
-  bounds, pass.
+- The bank's skew share is unmet on `main`: the bank that r11 built and
+  r13 uses reads 59.9 ps at SS against its 50 ps share of the flat 100 ps
+  (runs/r11). Branch `next-build-4` (run r14, runs/r14-bank-clock.rst)
+  meets it: its tree stage feeds the SRAMs through tap buffers and hangs
+  each clock gate on the leaf that suits its registers, and its bank reads
+  36.5 ps at SS and signs off (SIGNOFF PASS, also with `--release`). Its
+  top fails sign-off on clock slew at TT (64.8 ps on ten register pins)
+  and on one bank input's slew (40.08 ps against the view's 40 ps), so the
+  branch is not merged. The flat figures, which the specification
+  bounds, pass on both builds.
 - The tree stage's mirroring step gives one of two results on the same
   input, as the program's memory lies (runs/r13): a build from an empty
   folder can differ from r13 from that stage on. The stages now run
@@ -87,7 +90,7 @@ check against flat timing (`make check-handoff` passes on r13's views, every arc
   make give the result of runs from a shell. A build of release 1.1 from
   an empty folder has not been run.
 - The top's clock slew at TT is 57.6 ps against sign-off's 60 ps, the
-  thinnest margin of the sign-off.
+  thinnest margin of the sign-off; r14's top, built again, read 64.8 ps.
 - The bank's two reset mutants survive (below the specified reset
   length).
 

@@ -455,6 +455,33 @@ foreach net $free_nets {
 }
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set buffers {}
+
+# where a level sets sram_tap_cell, an SRAM's buffer is fed by a tap buffer
+# at the driver of the net that it hangs on, so that the wire to the SRAM
+# loads the tap and not that net: hung on the net itself, the SRAMs' wires
+# of up to 234 um made the tree above the free registers 20 to 50 ps later
+# and the bank's registers 22 to 44 ps later (run r14's first tree stage)
+set sram_taps [dict create]
+proc sram_input {buffer} {
+  global sram_taps
+  if {[dict exists $sram_taps $buffer]} {
+    return [[dict get $sram_taps $buffer] findITerm A]
+  }
+  return [$buffer findITerm A]
+}
+proc hang_sram {buffer net x y} {
+  global sram_taps
+  set input [sram_input $buffer]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  if {[dict exists $sram_taps $buffer]} {
+    set tap [dict get $sram_taps $buffer]
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+  }
+}
 foreach inst $srams {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -466,7 +493,19 @@ foreach inst $srams {
   $clock_net setSigType CLOCK
   [$buffer findITerm Y] connect $clock_net
   $pin connect $clock_net
-  lappend buffers [list $buffer $pin_x $pin_y 25.0]
+  if {[info exists sram_tap_cell]} {
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $sram_tap_cell] ${name}_tap]
+    $tap setLocation $pin_x $pin_y
+    $tap setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block ${name}_tap]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    [$buffer findITerm A] connect $tap_net
+    dict set sram_taps $buffer $tap
+    lappend buffers [list $buffer $pin_x $pin_y 40.0]
+  } else {
+    lappend buffers [list $buffer $pin_x $pin_y 25.0]
+  }
 }
 global_connect
 detailed_placement
@@ -482,14 +521,10 @@ foreach pass {1 2} {
       set wire [expr {0.4 * [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]}]
       set miss [expr {abs($arrival + $wire + $delay - $target)}]
       if {$best eq "" || $miss < [lindex $best 1]} {
-        set best [list $net $miss [expr {$arrival + $wire}]]
+        set best [list $net $miss [expr {$arrival + $wire}] $x $y]
       }
     }
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect [lindex $best 0]
+    hang_sram $buffer [lindex $best 0] [lindex $best 3] [lindex $best 4]
     lappend picked [lindex $best 2]
   }
   estimate_parasitics -placement
@@ -501,7 +536,9 @@ foreach pass {1 2} {
     lappend corrected [list $buffer $pin_x $pin_y [expr {$arrival - $source}]]
     set miss [expr {abs($arrival - $target)}]
     if {![dict exists $nearest $buffer] || $miss < [lindex [dict get $nearest $buffer] 0]} {
-      dict set nearest $buffer [list $miss [[$buffer findITerm A] getNet]]
+      set input [sram_input $buffer]
+      lassign [[[$input getNet] getFirstOutput] getAvgXY] found x y
+      dict set nearest $buffer [list $miss [$input getNet] $x $y]
     }
   }
   set buffers $corrected
@@ -513,9 +550,7 @@ foreach pass {1 2} {
 # overshoot by 40 ps when it moves to a net far away
 if {[info exists sram_clock_window]} {
   dict for {buffer entry} $nearest {
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect [lindex $entry 1]
+    hang_sram $buffer {*}[lrange $entry 1 3]
   }
   estimate_parasitics -placement
   dict for {buffer entry} $nearest {
@@ -541,6 +576,279 @@ if {[info exists sram_clock_window]} {
     puts [format "%s clock at %.1f ps, flops' mean %.1f ps" [$buffer getName] [arrival_ps [$buffer findITerm Y] SS] $target]
   }
 }
+
+# bank: the builder balances a clock gate by its clock pin, but a gate's
+# registers arrive its own delay later, 24 to 45 ps with 1 to 20 registers,
+# and it balanced the free registers' tree against the gates with three
+# delay buffers (run r13: free registers 251.8 to 270.0 ps at SS, gated
+# ones 214.6 to 268.6 ps, a skew of 59.9 ps routed against the bank's 50 ps
+# share). Where a level sets gate_clock_window, the builder's delay buffers
+# ahead of the free registers go while they keep those later than the gated
+# ones, and each gate then hangs on the tree net that brings its registers
+# nearest the registers' median, with delay buffers ahead of a gate that is
+# still earlier than the window.
+if {[info exists gate_clock_window]} {
+  proc median {values} {
+    set values [lsort -real $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+  }
+  proc is_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+  }
+  proc is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+  }
+  # the flops' clock pins on a net; the scan chains' lockup latches don't count,
+  # as sign-off's skew leaves them out
+  proc register_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ([string match *DFF* [$master getName]] || [string match SDF* [$master getName]])} {
+        lappend pins $iterm
+      }
+    }
+    return $pins
+  }
+  # the clock tree's buffer nets from the root down, gates' outputs excluded
+  proc tree_nets {root} {
+    set found {}
+    set nets [list $root]
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        lappend found $net
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+            set output [[[$iterm getInst] findITerm Y] getNet]
+            if {$output ne "NULL"} {
+              lappend next $output
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+    return $found
+  }
+  proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [arrival_ps $pin SS]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+  }
+  proc gate_groups {} {
+    set groups {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[is_gate $inst]} {
+        set pins [register_pins [[$inst findITerm GCLK] getNet]]
+        if {[llength $pins]} {
+          lappend groups [list $inst $pins]
+        }
+      }
+    }
+    return $groups
+  }
+  # arrivals of the free registers and of the gated ones
+  proc register_medians {} {
+    set free {}
+    foreach net [tree_nets [[ord::get_db_block] findNet $::tree_net]] {
+      foreach pin [register_pins $net] {
+        lappend free [arrival_ps $pin SS]
+      }
+    }
+    set gated {}
+    foreach group [gate_groups] {
+      foreach pin [lindex $group 1] {
+        lappend gated [arrival_ps $pin SS]
+      }
+    }
+    return [list [median $free] [median $gated] [concat $free $gated]]
+  }
+
+  lassign [register_medians] free_median gated_median
+  puts [format "free registers' median %.1f ps, gated registers' %.1f ps at SS" $free_median $gated_median]
+  while {1} {
+    # the delay buffer nearest the free registers on their way from the root
+    set delay ""
+    foreach net [tree_nets [$block findNet $tree_net]] {
+      set driver [$net getFirstOutput]
+      if {[llength [register_pins $net]] && $driver ne "NULL"} {
+        set input [[[$driver getInst] findITerm A] getNet]
+        while {$input ne "NULL" && [$input getFirstOutput] ne "NULL"} {
+          set inst [[$input getFirstOutput] getInst]
+          if {[string match delaybuf_* [$inst getName]]} {
+            set delay $inst
+            break
+          }
+          set input [[$inst findITerm A] getNet]
+        }
+        break
+      }
+    }
+    # each of the builder's delay buffers takes about 6 ps
+    if {$delay eq "" || $free_median - $gated_median < 3.0} {
+      break
+    }
+    set input [[$delay findITerm A] getNet]
+    set output [[$delay findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    puts "delay buffer [$delay getName] taken out"
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    lassign [register_medians] free_median gated_median
+    puts [format "free registers' median %.1f ps, gated registers' %.1f ps at SS" $free_median $gated_median]
+  }
+
+  lassign [register_medians] free_median gated_median arrivals
+  set target [median $arrivals]
+  puts [format "registers' median %.1f ps, spread %.1f to %.1f ps at SS" $target \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+  # the nets that a gate may hang on, each with its driver's output time and
+  # place: the tree's leaves, whose loads are registers and gates only. A
+  # gate on a net that feeds buffers would delay all below it, as the
+  # SRAMs' wires did (run r14's first tree stage)
+  set candidates {}
+  foreach net [tree_nets [$block findNet $tree_net]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ([is_buffer $inst] || [[$inst getMaster] isBlock])} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      lassign [$driver getAvgXY] found x y
+      lappend candidates [list $net [arrival_ps $driver SS] $x $y]
+    }
+  }
+  # a gate outside half the window moves where that brings it closer by
+  # 2 ps or more; a leaf takes at most three gates more than it had, since
+  # each adds its pin and wire to the leaf's load (the first try, without
+  # that limit, piled gates on the best leaves and made 144 gates late)
+  set gate_reach [ord::microns_to_dbu 40]
+  set added_loads [dict create]
+  proc gate_state {} {
+    return [lmap group [gate_groups] {
+      set gate [lindex $group 0]
+      list $gate [[$gate findITerm CLK] getNet]
+    }]
+  }
+  lassign [register_medians] free_median gated_median arrivals
+  set best_spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  set best_state [gate_state]
+  set best_pass 0
+  foreach pass {1 2} {
+    set candidates [lmap candidate $candidates {
+      lassign $candidate net arrival x y
+      list $net [arrival_ps [$net getFirstOutput] SS] $x $y
+    }]
+    set moved 0
+    set outside 0
+    foreach group [gate_groups] {
+      lassign $group gate pins
+      set clock_pin [$gate findITerm CLK]
+      set mean [mean_arrival $pins]
+      set current_miss [expr {abs($mean - $target)}]
+      if {$current_miss <= $gate_clock_window / 2} {
+        continue
+      }
+      incr outside
+      set own_delay [expr {$mean - [arrival_ps $clock_pin SS]}]
+      lassign [$gate getLocation] gate_x gate_y
+      set current [$clock_pin getNet]
+      set best ""
+      foreach candidate $candidates {
+        lassign $candidate net arrival x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$net eq $current || $distance > $gate_reach || \
+            ([dict exists $added_loads $net] && [dict get $added_loads $net] >= 3)} {
+          continue
+        }
+        set miss [expr {abs($arrival + 0.4 * [ord::dbu_to_microns $distance] + $own_delay - $target)}]
+        if {$best eq "" || $miss < [lindex $best 1]} {
+          set best [list $net $miss]
+        }
+      }
+      if {$best ne "" && [lindex $best 1] < $current_miss - 2.0} {
+        $clock_pin disconnect
+        $clock_pin connect [lindex $best 0]
+        dict incr added_loads [lindex $best 0]
+        dict incr added_loads $current -1
+        incr moved
+      }
+    }
+    estimate_parasitics -placement
+    lassign [register_medians] free_median gated_median arrivals
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    puts [format "gates, pass %d: %d outside %.1f ps of %.1f ps, %d moved, flops spread over %.1f ps" \
+      $pass $outside [expr {$gate_clock_window / 2}] $target $moved $spread]
+    if {$spread < $best_spread} {
+      set best_spread $spread
+      set best_state [gate_state]
+      set best_pass $pass
+    }
+  }
+  # the moves' estimates miss by the gates' slews and the leaves' new
+  # loads, so the pass that left the least spread stands
+  foreach entry $best_state {
+    lassign $entry gate net
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] ne $net} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+  }
+  estimate_parasitics -placement
+  puts "gates: the clock pins of pass $best_pass stand"
+
+  # a gate still earlier than the window gets delay buffers at its clock pin
+  set delays 0
+  foreach group [gate_groups] {
+    lassign $group gate pins
+    lassign [$gate getLocation] x y
+    set added 0
+    while {[mean_arrival $pins] < $target - $gate_clock_window && $added < 4} {
+      incr added
+      set name [$gate getName]_delay_$added
+      set name [string map {\\ {} [ _ ] _ . _} $name]
+      insert_buffer -buffer_cell $gate_delay_cell -load_pins [get_pins [$gate getName]/CLK] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+      estimate_parasitics -placement
+    }
+    incr delays $added
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set late 0
+  set early 0
+  foreach group [gate_groups] {
+    set mean [mean_arrival [lindex $group 1]]
+    if {$mean > $target + $gate_clock_window} {
+      incr late
+    } elseif {$mean < $target - $gate_clock_window} {
+      incr early
+    }
+  }
+  lassign [register_medians] free_median gated_median arrivals
+  puts [format "gates: %d delay buffers; %d gates early and %d late by more than %.1f ps" $delays $early $late $gate_clock_window]
+  puts [format "registers' median %.1f ps, spread %.1f to %.1f ps at SS" [median $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
 
 # setup at the slow corner, hold at the fast one
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]

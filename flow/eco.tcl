@@ -65,12 +65,10 @@ global_route -start_incremental
 # placement stage puts them together; this repairs a pair that repair or
 # legalization pulled apart.
 if {[info exists synchronizer_pairs]} {
-  foreach {first second} $synchronizer_pairs {
-    set first_inst [$block findInst $first]
-    set second_inst [$block findInst $second]
-    if {$first_inst eq "NULL" || $second_inst eq "NULL"} {
-      error "synchronizer stage $first or $second not found"
-    }
+  foreach stages [synchronizer_stages] {
+    lassign $stages first_inst second_inst
+    set first [$first_inst getName]
+    set second [$second_inst getName]
     lassign [$second_inst getLocation] x y
     lassign [$first_inst getLocation] first_x first_y
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

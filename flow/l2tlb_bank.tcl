@@ -40,3 +40,9 @@ set place_density 0.40
 # scan
 set scan_chains 4
 set scan_skip {}
+
+# clock gates: each hangs on the tree net that brings its registers within
+# this window (ps, SS) of the registers' median, or gets delay buffers
+set gate_clock_window 8.0
+set gate_delay_cell BUFx2_ASAP7_75t_L
+set sram_tap_cell BUFx12f_ASAP7_75t_L

@@ -41,3 +41,19 @@ proc free_scan_enable {} {
     set_multicycle_path -hold [expr {$::scan_enable_cycles - 1}] -from [get_ports scan_en]
   }
 }
+
+# the synchronizers' stage instances named in synchronizer_pairs, a pair
+# {first second} each
+proc synchronizer_stages {} {
+  set block [ord::get_db_block]
+  set stages {}
+  foreach {first second} $::synchronizer_pairs {
+    set first_inst [$block findInst $first]
+    set second_inst [$block findInst $second]
+    if {$first_inst eq "NULL" || $second_inst eq "NULL"} {
+      error "synchronizer stage $first or $second not found"
+    }
+    lappend stages [list $first_inst $second_inst]
+  }
+  return $stages
+}

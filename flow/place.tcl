@@ -194,12 +194,8 @@ foreach buffer $held_buffers {
 # and the latest clock of the die (532.9 ps at SS, run r09's first pass)
 if {[info exists synchronizer_pairs]} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  foreach {first second} $synchronizer_pairs {
-    set first_inst [$block findInst $first]
-    set second_inst [$block findInst $second]
-    if {$first_inst eq "NULL" || $second_inst eq "NULL"} {
-      error "synchronizer stage $first or $second not found"
-    }
+  foreach stages [synchronizer_stages] {
+    lassign $stages first_inst second_inst
     lassign [$second_inst getLocation] x y
     $first_inst setLocation $x [expr {$y + $row_height}]
   }

@@ -284,7 +284,9 @@ repair_design -slew_margin 10 -cap_margin 10
 report_check_types -max_slew -max_capacitance -violators
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+# no buffer removal: its slew estimate crashed the bank's second round in
+# run r14 (signal 11 in Resizer::stitchTrees, after RSZ-0075 warnings)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 report_state "after the repairs, before routing"

@@ -46,3 +46,6 @@ set scan_skip {}
 set gate_clock_window 8.0
 set gate_delay_cell BUFx2_ASAP7_75t_L
 set sram_tap_cell BUFx12f_ASAP7_75t_L
+
+# a repeater midway along each feedthrough, between its port buffers
+set feedthrough_repeater_cell BUFx6f_ASAP7_75t_L

@@ -184,6 +184,41 @@ foreach bterm [$block getBTerms] {
 }
 puts "output buffers held at their pins: [llength $held_buffers]"
 
+# where a level sets feedthrough_repeater_cell, a path from an input port
+# to an output port through their two port buffers gets a repeater midway
+# between the pins, held there through global placement like the output
+# buffers. Without it the bank's feedthrough ran 120 um of wire from one
+# buffer, and its setup slack at SS ended +5.2 ps in run r11 and -2.4 ps in
+# run r14 with the same placement, on the routes that each run drew
+if {[info exists feedthrough_repeater_cell]} {
+  set repeaters 0
+  foreach output_buffer $held_buffers {
+    set input_net [[$output_buffer findITerm A] getNet]
+    set driver [$input_net getFirstOutput]
+    if {[llength [$input_net getITerms]] != 2 || $driver eq "NULL" || \
+        ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set port_net [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$port_net getBTerms]] != 1 || [llength [$port_net getITerms]] != 1} {
+      continue
+    }
+    set input_port [lindex [$port_net getBTerms] 0]
+    set output_port [lindex [[[$output_buffer findITerm Y] getNet] getBTerms] 0]
+    lassign [$input_port getFirstPinLocation] found x0 y0
+    lassign [$output_port getFirstPinLocation] found x1 y1
+    set name [string map {[ _ ] _} [$output_port getName]]_repeater
+    insert_buffer -buffer_cell $feedthrough_repeater_cell -load_pins [get_pins [$output_buffer getName]/A] \
+      -location [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]] \
+      -buffer_name $name -net_name ${name}_net
+    set repeater [$block findInst $name]
+    $repeater setPlacementStatus FIRM
+    lappend held_buffers $repeater
+    incr repeaters
+  }
+  puts "feedthrough repeaters held midway: $repeaters"
+}
+
 global_placement -timing_driven -density $place_density
 foreach buffer $held_buffers {
   $buffer setPlacementStatus PLACED

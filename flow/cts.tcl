@@ -497,7 +497,7 @@ foreach inst $srams {
     set tap [odb::dbInst_create $block [[ord::get_db] findMaster $sram_tap_cell] ${name}_tap]
     $tap setLocation $pin_x $pin_y
     $tap setPlacementStatus PLACED
-    set tap_net [odb::dbNet_create $block ${name}_tap]
+    set tap_net [odb::dbNet_create $block ${name}_tap_clk]
     $tap_net setSigType CLOCK
     [$tap findITerm Y] connect $tap_net
     [$buffer findITerm A] connect $tap_net

@@ -174,7 +174,7 @@ foreach block_name $hard_blocks {
 # 3. SRAM clock pins within sram_clock_window of the median of the register
 # clock pins: an SRAM clocked early or late adds to the spread that the
 # skew limit bounds. An early one gets delay buffers ahead of its own clock
-# buffer, as many as the deficit over one buffer's delay; their count is
+# buffer, as many as bring it nearest the median; their count is
 # fixed from the extracted arrival before any insertion, since the nets
 # that an insertion makes have no extracted wires to time the next one by.
 # A late one is fed from the tree net near it whose arrival, with its own
@@ -183,7 +183,9 @@ foreach block_name $hard_blocks {
 # (run r11).
 set sram_clock_window 30.0
 set delay_master BUFx4_ASAP7_75t_L
-set delay_ps 12.0
+# a delay buffer took 25.8 ps at SS with its wires in run r14a's bank, where
+# 12 ps put five ahead of an SRAM that was 79 ps early and left it 50 ps late
+set delay_ps 25.0
 set wire_ps_per_um 0.5
 set feed_radius_um 80.0
 set arrivals [lsort -real [lmap pin [all_registers -edge_triggered -clock_pins] {get_property $pin arrival_max_rise}]]
@@ -266,8 +268,9 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  set deficit [expr {$registers_median - $sram_clock_window - $arrival}]
-  set count [expr {$deficit > 0 ? min(6, int(ceil($deficit / $delay_ps))) : 0}]
+  # one outside the window is brought to the median, to the nearest buffer
+  set deficit [expr {$arrival < $registers_median - $sram_clock_window ? $registers_median - $arrival : 0}]
+  set count [expr {min(6, int(round($deficit / $delay_ps)))}]
   for {set added 1} {$added <= $count} {incr added} {
     set name [$buffer_inst getName]_delay_$added
     insert_buffer -buffer_cell $delay_master -load_pins [get_pins [$buffer_inst getName]/A] \

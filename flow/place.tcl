@@ -211,7 +211,9 @@ if {[info exists feedthrough_repeater_cell]} {
     insert_buffer -buffer_cell $feedthrough_repeater_cell -load_pins [get_pins [$output_buffer getName]/A] \
       -location [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]] \
       -buffer_name $name -net_name ${name}_net
-    set repeater [$block findInst $name]
+    # insert_buffer appends a number to the name: the repeater is found as
+    # the output buffer's new driver
+    set repeater [[[[$output_buffer findITerm A] getNet] getFirstOutput] getInst]
     $repeater setPlacementStatus FIRM
     lappend held_buffers $repeater
     incr repeaters

@@ -87,11 +87,15 @@ First review
        20 ps kept (the split re-derived from the flat clock report).
      - runs/r04: bank latency 204 ps mean at SS, skew 48.6 ps. runs/r11 (``make clock-report FLAT_DESIGN=l2tlb_bank`` on
        r09's bank): insertion 250.1 ps and skew 57.7 ps at SS, above the
-       bank's 250 and 50 ps, open; 59.9 ps on r11's bank, which r13
-       uses, and runs/r13 locates the gate clones' part. runs/r13
-       (``make clock-report``, flat, final databases): insertion 474.4 ps
-       at SS and 308.2 ps at FF, skew 75.7 and 57.6 ps (limit 100, 80
-       aimed), bank clock pins at most 265.2 ps within 8.2 ps, SRAM hold
+       bank's 250 and 50 ps; 59.9 ps on r11's bank. runs/r14: the SRAMs
+       fed through tap buffers and each gate hung on the leaf that suits
+       its registers; the bank alone reads insertion 223.3 ps and skew
+       36.5 ps at SS (131.9 and 22.0 ps at FF), within its 250 and 50 ps.
+       runs/r14 (``make clock-report``, flat, final databases):
+       insertion 456.1 ps at SS and 293.3 ps at FF, skew 80.3 and
+       59.1 ps (limit 100; 0.3 ps over the 80 ps aimed at SS, between two
+       of the top's own registers), bank clock pins at most 248.2 ps
+       within 4.4 ps, SRAM hold at least 9.5 ps at FF. runs/r13: flat skew 75.7 and 57.6 ps, SRAM hold
        at least 7.8 ps at FF. runs/r09: skew 88.0 and 71.7 ps, bank
        clock pins at most 261.0 ps within 5.5 ps, SRAM clocks 428.9 to
        448.4 ps against a flop mean of 432.7 ps after the tree stage,

@@ -301,21 +301,28 @@ its own tree.
 
 The split between the bank and the top follows the flat clock report. A
 bank's skew comes from its clock gates, which are cloned by location and
-drive their registers with no tree below them. Run r04 recorded 48.6 ps
-for its routed bank, by a measure that its record does not name; the
-project's clock report on the
-bank alone (``make clock-report FLAT_DESIGN=l2tlb_bank``, every register
-and SRAM clock pin) reads 57.7 ps at SS on the bank of release 1.0 and
-59.9 ps on run r11's, which release 1.1 (run r13) uses, so the bank's
-50 ps is not met. The free registers' tree lands 17 ps after the gated
-registers, and the gate clones' clock pins arrive over 49 ps while a
-clone's own delay grows from 24 to 45 ps with its 1 to 20 registers
-(runs/r11 and runs/r13). The flat skew, which the 100 ps bounds, passes:
-75.7 ps at SS in run r13. The top's part is the spread of the four bank clock pins
+drive their registers with no tree below them, and from its SRAMs' clock
+wires. Run r04 recorded 48.6 ps for its routed bank, by a measure that its
+record does not name; the project's clock report on the bank alone (``make
+clock-report FLAT_DESIGN=l2tlb_bank``, every register and SRAM clock pin)
+read 57.7 ps at SS on the bank of release 1.0 and 59.9 ps on run r11's,
+which release 1.1 (run r13) uses. Run r14 found the SRAMs' wires loading
+the tree's trunk (the registers behind it came up to 37 ps later) and each
+gate's registers arriving its own delay after its clock pin. The tree
+stage now feeds each SRAM through a tap buffer at its net's driver and
+hangs each gate on the leaf that brings its registers nearest their
+median; the bank of run r14 reads 36.5 ps at SS and 22.0 ps at FF, so the
+bank's 50 ps is met. The flat skew, which the 100 ps bounds, passes:
+80.3 ps at SS in run r14 (75.7 ps in run r13), now between two of the
+top's own registers, 0.3 ps over the 80 ps aimed at. The top's part is the spread of the four bank clock pins
 (13.9 ps in run r08) and the distance between the banks' registers and
 the top's own, which the tree stage holds to within half a delay buffer
 (about 13 ps), so 30 ps covers it. The plan's first split of 40 and 40 ps
-gave the top more than it uses and the bank less.
+gave the top more than it uses and the bank less. The split gives the
+top's own registers no share of their own: in run r14 both ends of the
+flat spread are top registers (its clock gates drive their registers
+directly, and the tree stage's gate step is set for the bank only), so
+the top's own tree is where the 20 ps kept is being spent.
 
 SRAM clock pins are balanced with the flops. The SRAMs need 50 ps of hold
 at the fast corner, which is met with delay cells, so room for about five

@@ -201,6 +201,25 @@ routing. Figures that rest on the SRAMs' typical-only views
      - pass (sign-off drc and lvs)
      - as r09 (165,987 um2 die); flat skew 75.7 ps at SS
 
+   * - r14 (r14a)
+     - l2tlb_bank
+     - branch ``next-build-4`` at 6c9b48f, empty folder: gates hung by their registers' arrival, SRAMs through taps; the second ECO round had crashed at 2265cb5 (buffer removal); final stage reached
+     - -2.4 (the feedthrough)
+     - -2.4
+     - +9.5
+     - 0
+     - 0 router violations
+     - 28,553 um2 die; SRAM 0 clocked at 326.9 ps after five ECO delay buffers
+   * - r14 (r14b)
+     - both
+     - commit 0cab96c, ``make signoff`` (folder begun empty in r14a): both levels to final; bank SIGNOFF PASS, top SIGNOFF FAIL (clock slew at TT 64.8 ps; one bank input at 40.08 ps against 40); flat timing and the clock report pass
+     - bank +5.6, top +17.8 (sign-off); +6.5 (flat)
+     - 0
+     - bank +9.4, top +7.5 (sign-off); +7.5 (flat, FF)
+     - 0
+     - pass (sign-off drc and lvs)
+     - as r09 (165,987 um2 die); bank skew 36.5 ps, flat skew 80.3 ps at SS
+
 Records:
 
 - `r01-first-synthesis.rst`
@@ -216,3 +235,4 @@ Records:
 - `r11-next-build.rst` (also trials r11c and r11d)
 - `r12-leaf-split.rst`
 - `r13-leaf-move.rst` (release 1.1)
+- `r14-bank-clock.rst` (also trial r14a)

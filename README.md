@@ -10,23 +10,21 @@ each) and four 64x256 SRAMs, 36 macros in all.
 
 ![routed top level](runs/l2tlb_route.png)
 
-**Status: signed off. Release 1.1: on the build of run r13 (commit 11726bc), `signoff run` and `signoff run --release` printed SIGNOFF PASS on both levels (bank 29 checks, top 30).**
-Run r13 built branch `next-build-3` with one `make signoff` at 12 threads,
-in a copy of the folder of runs r11 and r12, so that the bank (r11's,
-byte for byte) and the top's placement were reused and the top ran from
-its tree stage (runs/r13-leaf-move.rst). The bank's tree stage ran again
-under the changed script and gave the other of its two mirroring results;
-its database was put back to r11's, which the same script gives in runs
-from a shell, so that the bank was not built again (runs/r13). `signoff run
-signoff/l2tlb_bank.toml` printed SIGNOFF PASS (29 checks) and `signoff
-run signoff/l2tlb.toml` SIGNOFF PASS (30 checks); the project's own checks
-passed: floorplan, reset, scan shift through every chain, flat timing of
-both levels in both modes at SS and FF with no negative slack, the flat
-clock report (75.7 ps of skew at SS, within the 80 ps aimed at) and the
-bench on the final netlists. The branch is merged into `main`. The
-figures below are r13's unless a row names another run. Timing and power
-through the SRAMs rest on their typical-only views, so they are
-estimates. A build of this commit from an empty folder has not been run.
+**Status on branch `next-build-4`: not signed off. Run r14 (commit 0cab96c, 12 threads, `make signoff` in a folder that began empty) printed SIGNOFF PASS for `l2tlb_bank` (29 checks) and SIGNOFF FAIL for `l2tlb` (28 passed; clocks and electrical failed). `main` keeps release 1.1 (run r13, commit 11726bc), signed off on both levels.**
+Run r14 built this branch, which changes the bank's tree stage (SRAM
+clocks through tap buffers, each clock gate hung on the leaf that suits
+its registers), puts a repeater midway along each of the bank's
+feedthroughs, and fixes two ECO-stage faults that the build met
+(runs/r14-bank-clock.rst). The bank's skew share is met: 36.5 ps at SS
+on the bank alone against 50 ps (59.9 ps in release 1.1), and the bank
+also signs off with `--release`. The top fails sign-off on two items of
+its own: ten register clock pins at 64.8 ps of clock slew at TT (limit
+60 ps; release 1.1 read 57.6 ps), and one bank input,
+`u_bank1/issue_asid[7]`, at 40.08 ps against the 40 ps that the bank's
+view sets. Flat timing passes in both modes at both corners. The figures
+below are r14's unless a row names another run. Timing and power through
+the SRAMs rest on their typical-only views, so they are estimates. The
+hand-off views of r14's build have not been written.
 
 RTL freeze: declared at the RTL of commit 9d6a8ea, which r08 to r13
 implement. A later change needs a reason from a report, a review row or
@@ -34,60 +32,56 @@ a failing test, named in its commit message.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained lookups a cycle (workload) | at least 2.4 | 2.62 RTL, 2.62 final netlists | sign-off bench (r13); `make netlist-bench` (r13) |
-| Peak lookups a cycle | at least 4.0 | 4.0 RTL, 4.0 final netlists | sign-off bench (r13); `make netlist-bench` (r13) |
-| Hit latency | at most 6 cycles | 5 RTL, 5 final netlists | sign-off bench (r13); `make netlist-bench` (r13) |
-| Bench runs passing | 12 of 12 | 12 of 12, also on both levels' synthesized and final netlists | sign-off bench and gatesim (r13) |
-| Mutants caught, top | 85% of all, 70% in control | 30 of 30, 20 of 20 | sign-off mutants (r13) |
-| Mutants caught, bank | 85% of all, 70% in control | 30 of 30, 18 of 20 (two reset mutants below the specified reset length, runs/r09) | bank sign-off mutants (r13) |
+| Sustained lookups a cycle (workload) | at least 2.4 | 2.62 RTL, 2.62 final netlists | sign-off bench (r14); `make netlist-bench` (r14) |
+| Peak lookups a cycle | at least 4.0 | 4.0 RTL, 4.0 final netlists | sign-off bench (r14); `make netlist-bench` (r14) |
+| Hit latency | at most 6 cycles | 5 RTL, 5 final netlists | sign-off bench (r14); `make netlist-bench` (r14) |
+| Bench runs passing | 12 of 12 | 12 of 12, also on both levels' synthesized and final netlists | sign-off bench and gatesim (r14) |
+| Mutants caught, top | 85% of all, 70% in control | 30 of 30, 20 of 20 | sign-off mutants (r14) |
+| Mutants caught, bank | 85% of all, 70% in control | 30 of 30, 18 of 20 (two reset mutants below the specified reset length, runs/r09) | bank sign-off mutants (r14) |
 | Coverage, bank | 90% of lines and branches | 100% lines, 92.9% branches | sign-off coverage (in CI) |
 | Coverage, top | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off coverage (r13, in CI) |
 | Protocol models | no error | no error in 8 runs | `make model` |
-| Cells, bank and top | at most 24,000 and 98,000 (twice each level's logic) | bank 9,919; top 49,651 (54,874 synthesized) | sign-off size (r13) |
-| Top flops (20 chains of 1,500) | at most 12,688 | 12,345 registers; chains of 1,482 to 1,483 | sign-off (r13); `make check-floorplan` (r13) |
-| Scan shift through every chain | pass | bank 4 of 4, top 20 of 20 (final netlists with the banks inside) | `make check-scan` (r13) |
-| Die area | bank at most 28,600 um2, top at most 166,000 um2 | bank 146.88 x 194.40 um (28,553 um2); top 410.94 x 403.92 um (165,987 um2) | sign-off goals (r13) |
-| Bank utilization | 52% | 51.9% routed, 51.4% of the core at placement | bank sign-off, `make check-floorplan` (r13) |
-| Bank setup and hold WNS | 0 | +5.2 ps (SS), +9.0 ps (FF) | bank sign-off (r13; the bank of r11) |
-| Bank clock insertion, skew (the bank alone) | at most 250 ps, 50 ps (the bank's share of the 100 ps) | 245.0 ps, 59.9 ps at SS (skew unmet); 146.9 ps, 38.8 ps at FF | `make clock-report FLAT_DESIGN=l2tlb_bank` on r11's bank, which r13 uses (runs/r11) |
-| Bank static IR drop, power | at most 1% | 0.42%; 15.7 mW at TT (estimate) | bank sign-off (r13) |
-| Top setup and hold WNS, sign-off (bank views) | 0 | setup +16.4 ps, hold +7.8 ps, all modes and corners | sign-off (r13) |
-| Setup WNS, flat | 0 | `func` +16.4 ps (SS), +181.0 ps (FF); `shift` +5,380.4 ps, +6,079.8 ps | `make flat` (r13) |
-| Hold WNS, flat | 0 | `func` +23.7 ps (SS), +7.8 ps (FF); `shift` +25.6 ps, +7.8 ps | `make flat` (r13) |
-| Clock insertion, flat | at most 600 ps | 474.4 ps at SS, 308.2 ps at FF | `make clock-report` (r13) |
-| Clock skew, flat | at most 100 ps (80 ps aimed) | 75.7 ps at SS, 57.6 ps at FF | `make clock-report` (r13) |
-| Bank clock pin latency | at most 280 ps, within 20 ps | at most 265.2 ps within 8.2 ps (SS); 179.5 ps within 7.9 ps (FF) | `make clock-report` (r13) |
-| SRAM hold, flat, FF | 0 | +7.8 ps at the lane 2 2 MiB SRAM | `make clock-report` (r13) |
-| Clock slew at TT | at most 60 ps | bank 52.9 ps, top 57.6 ps | sign-off (r13) |
-| Top aspect ratio, channel | at most 1.2, at most 12 um | 1.02, 10.80 um | `make check-floorplan` (r13) |
-| SLVT share | at most 28% each level | bank 2.4%, top 0.0% | `make check-floorplan` (r13) |
-| Top static IR drop | at most 2% | 1.43% (10.0 mV) on VSS, 1.43% (9.98 mV) on VDD | sign-off (r13, bump sites as sources) |
-| Top power | | 83.5 mW at TT on the workload run, SRAMs at 1.5 mW each (estimate) | sign-off (r13) |
-| Top DRC, LVS, router violations | pass, 0 | DRC pass, LVS pass, 0 | sign-off (r13) |
+| Cells, bank and top | at most 24,000 and 98,000 (twice each level's logic) | bank 9,919; top 49,651 (54,874 synthesized) | sign-off size (r14) |
+| Top flops (20 chains of 1,500) | at most 12,688 | 12,345 registers; chains of 1,482 to 1,483 | sign-off (r14); `make check-floorplan` (r14) |
+| Scan shift through every chain | pass | bank 4 of 4, top 20 of 20 (final netlists with the banks inside) | `make check-scan` (r14) |
+| Die area | bank at most 28,600 um2, top at most 166,000 um2 | bank 146.88 x 194.40 um (28,553 um2); top 410.94 x 403.92 um (165,987 um2) | sign-off goals (r14) |
+| Bank utilization | 52% | 51.7% routed, 51.3% of the core at placement | bank sign-off, `make check-floorplan` (r14) |
+| Bank setup and hold WNS | 0 | +5.6 ps (SS), +9.4 ps (FF) | bank sign-off (r14) |
+| Bank clock insertion, skew (the bank alone) | at most 250 ps, 50 ps (the bank's share of the 100 ps) | 223.3 ps, 36.5 ps at SS; 131.9 ps, 22.0 ps at FF | `make clock-report FLAT_DESIGN=l2tlb_bank` (r14; 59.9 ps at SS on r11's bank of release 1.1) |
+| Bank static IR drop, power | at most 1% | 0.39%; 15.8 mW at TT (estimate) | bank sign-off (r14) |
+| Top setup and hold WNS, sign-off (bank views) | 0 | setup +17.8 ps, hold +7.5 ps, all modes and corners | sign-off (r14) |
+| Setup WNS, flat | 0 | `func` +6.5 ps (SS), +190.7 ps (FF); `shift` +5,591.9 ps, +6,211.9 ps | `make flat` (r14) |
+| Hold WNS, flat | 0 | `func` +25.3 ps (SS), +7.5 ps (FF); `shift` +25.3 ps, +7.5 ps | `make flat` (r14) |
+| Clock insertion, flat | at most 600 ps | 456.1 ps at SS, 293.3 ps at FF | `make clock-report` (r14) |
+| Clock skew, flat | at most 100 ps (80 ps aimed) | 80.3 ps at SS (0.3 ps over the aim, between two of the top's own registers), 59.1 ps at FF | `make clock-report` (r14) |
+| Bank clock pin latency | at most 280 ps, within 20 ps | at most 248.2 ps within 4.4 ps (SS); 166.2 ps within 3.1 ps (FF) | `make clock-report` (r14) |
+| SRAM hold, flat, FF | 0 | +9.5 ps at the lane 1 2 MiB SRAM | `make clock-report` (r14) |
+| Clock slew at TT | at most 60 ps | bank 38.5 ps; top 64.8 ps, ten register clock pins over (FAIL) | sign-off (r14; top 57.6 ps in r13) |
+| Top aspect ratio, channel | at most 1.2, at most 12 um | 1.02, 10.80 um | `make check-floorplan` (r14) |
+| SLVT share | at most 28% each level | bank 2.2%, top 0.0% | `make check-floorplan` (r14) |
+| Top static IR drop | at most 2% | 1.43% (10 mV) on VSS and on VDD | sign-off (r14, bump sites as sources) |
+| Top power | | 83.6 mW at TT on the workload run, SRAMs at 1.5 mW each (estimate) | sign-off (r14) |
+| Top DRC, LVS, router violations | pass, 0 | DRC pass, LVS pass, 0 | sign-off (r14) |
+| Top data pin slew | at most each view's limit | `u_bank1/issue_asid[7]` 40.08 ps against the bank view's 40 ps (FAIL) | sign-off electrical (r14) |
 
-Closed: specification, RTL at full size (WAYS = 8) and RTL freeze, bench
-and protocol models, coverage and mutants at both levels, both levels'
-layouts and sign-off (r13), flat timing and the flat clock report with
-the flat skew within the 80 ps aimed at (r13), scan at both levels, the
-bench on the final netlists, the hand-off views (`make handoff`) and their
-check against flat timing (`make check-handoff` passes on r13's views, every arc within 1.5 ps). Open, none of it in
-`signoff/pending`:
+Closed on this branch: the bank's skew share (r14, 36.5 ps at SS
+against 50 ps), the bank's sign-off with and without `--release` (r14),
+flat timing of r14's build in both modes at both corners, and the bank
+feedthrough's setup (+5.6 ps with the repeaters). Closed on `main` since
+release 1.1: specification, RTL at full size (WAYS = 8) and RTL freeze,
+bench and protocol models, coverage and mutants at both levels, both
+levels' layouts and sign-off (r13), the hand-off views and their check.
+Open, none of it in `signoff/pending`:
 
-- The bank's skew share is unmet: measured on the bank alone, the bank
-  that r11 built and r13 uses reads 59.9 ps at SS against its 50 ps share
-  of the flat 100 ps (runs/r11). r13 locates the cause in the tree stage:
-  the gate clones' clock pins arrive over 49 ps, one hangs on an H-tree
-  buffer, and a clone's own delay runs from 24 to 45 ps with its load of
-  1 to 20 registers (runs/r13). The flat figures, which the specification
-  bounds, pass.
+- The top of r14 fails sign-off: clock slew at TT 64.8 ps on ten register
+  clock pins (limit 60 ps), and `u_bank1/issue_asid[7]` at 40.08 ps against
+  the bank view's 40 ps. Both are the top's; the branch is not merged
+  until its top signs off (runs/r14-bank-clock.rst).
+- The flat skew at SS is 80.3 ps, 0.3 ps over the 80 ps aimed at, with
+  both ends on the top's own registers; the tree stage's gate step is set
+  for the bank only.
 - The tree stage's mirroring step gives one of two results on the same
-  input, as the program's memory lies (runs/r13): a build from an empty
-  folder can differ from r13 from that stage on. The stages now run
-  without address-space randomisation, which did not make the build under
-  make give the result of runs from a shell. A build of release 1.1 from
-  an empty folder has not been run.
-- The top's clock slew at TT is 57.6 ps against sign-off's 60 ps, the
-  thinnest margin of the sign-off.
+  input (runs/r13). r14 ran the bank from an empty folder once.
 - The bank's two reset mutants survive (below the specified reset
   length).
 

@@ -376,8 +376,11 @@ The top's sign-off: two failures
   register clock pins over sign-off's 60 ps. Release 1.1 had the thinnest
   margin of its sign-off here (57.6 ps). The top's part of the tree
   stage script is unchanged from r13; the top was placed again in this
-  build (the bank's views changed), and its tree came out otherwise. Which
-  leaf drives the ten pins was not read in this session.
+  build (the bank's views changed), and its tree came out otherwise. The
+  worst pin hangs on ``clkbuf_leaf_48_clock_top_clk_regs``, a BUFx8 with
+  20 registers, none more than 31 um from it (read on the final database
+  after the run); whether its input slew or its wires' layers make the
+  edge slow was not read, nor which leaves the other nine pins hang on.
 
 Neither comes from the bank's changes; both are the top's. The fixes, not
 run in this session: a slew margin in the ECO's last repair for the

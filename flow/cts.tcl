@@ -262,9 +262,18 @@ if {[llength $hard_blocks]} {
   }
 }
 
-# the tree reaches the gates and the free registers only
+# the tree reaches the gates and the free registers only. A leaf takes at
+# most leaf_cluster_size registers within leaf_cluster_diameter um, where
+# a level sets them, else 20 within 50 um
+if {![info exists leaf_cluster_size]} {
+  set leaf_cluster_size 20
+}
+if {![info exists leaf_cluster_diameter]} {
+  set leaf_cluster_diameter 50
+}
 repair_clock_inverters
-clock_tree_synthesis -clk_nets $tree_net -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+clock_tree_synthesis -clk_nets $tree_net -sink_clustering_enable -sink_clustering_size $leaf_cluster_size \
+  -sink_clustering_max_diameter $leaf_cluster_diameter \
   -balance_levels \
   -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -280,11 +280,57 @@ foreach inst [$block getInsts] {
     $pin $arrival $registers_median $count]
 }
 
-# 4. slew and load with a margin, then setup at the slow corner and hold at
-# the fast one, with the round's margins (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN
-# in ps) for the step to the rerouted wires
+# 4. slew and load with a margin
 repair_design -slew_margin 10 -cap_margin 10
 report_check_types -max_slew -max_capacitance -violators
+
+# 5. a hard block's input whose slew at SS is above block_input_slew_fraction
+# of its view's limit gets a buffer of its own at the pin, where a level sets
+# that fraction. repair_design splits loads and sizes drivers, which does not
+# help where the driver's own input edge is slow: in run r14's top an INVx1
+# with one bank pin and 1.04 fF of load passed on a 158.7 ps edge from its
+# flop as 40.08 ps against the view's 40 ps, and repair_design left it.
+if {[info exists block_input_slew_fraction]} {
+  foreach hard_block $hard_blocks {
+    set lib_text [read [open build/$hard_block/${hard_block}_SS.lib]]
+    set limits [dict create]
+    foreach {-> name limit} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;\s*max_transition : ([0-9.]+);} $lib_text] {
+      dict set limits $name $limit
+    }
+    if {![dict size $limits]} {
+      error "no input slew limits in the view of $hard_block"
+    }
+    set buffered 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $hard_block} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {![dict exists $limits $name] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+          continue
+        }
+        set pin [get_pins [$inst getName]/$name]
+        set slew [get_property $pin slew_max]
+        if {$slew <= $block_input_slew_fraction * [dict get $limits $name]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set buffer_name [$inst getName]_[regsub -all {[][]} $name _]_input
+        insert_buffer -buffer_cell $block_input_buffer -load_pins $pin \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name -net_name ${buffer_name}_net
+        puts [format "%s/%s: %.1f ps against %s ps, buffered" [$inst getName] $name $slew [dict get $limits $name]]
+        incr buffered
+      }
+    }
+    puts "$hard_block inputs: $buffered buffered"
+  }
+}
+
+# 6. setup at the slow corner and hold at the fast one, with the round's
+# margins (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN in ps) for the step to the
+# rerouted wires
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
 # no buffer removal: its slew estimate crashed the bank's second round in

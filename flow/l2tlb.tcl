@@ -51,6 +51,16 @@ set place_density 0.60
 set port_strip_ports {walker_pkt_*}
 set port_strip_buffer BUFx2_ASAP7_75t_L
 
+# the tree builder's leaves: 10 registers within 25 um. Leaf nets are routed
+# on M2 and M3, outside the clock layers: in run r14 a leaf of 20 registers
+# within 31 um took 58 um of wire there and 3.1 kOhm, and its far registers
+# read 64.8 ps of clock slew at TT against sign-off's 60. On r14's
+# placement, global-routed and read at TT, the worst clock pin read 69.9 ps
+# with 20 within 50 um, 50.6 with 15 within 35 and 42.3 with 10 within 25;
+# 12 within 30 hung 9 registers on a branch net (117 ps)
+set leaf_cluster_size 10
+set leaf_cluster_diameter 25
+
 # SRAM clocks no more than 10 ps before the flops' mean, by delay buffers
 # where the tree's nets give none nearer
 set sram_clock_window 10.0
@@ -65,3 +75,8 @@ set scan_enable_cycles 10
 # scan: 16 chains through the banks' chains, 4 of top flops only
 set scan_chains 20
 set scan_skip {*u_reset_sync.*}
+
+# the ECO buffers a bank input whose slew at SS is above this share of the
+# view's limit (run r14: one pin at 40.08 ps against 40, left by repair_design)
+set block_input_slew_fraction 0.85
+set block_input_buffer BUFx2_ASAP7_75t_L

@@ -22,7 +22,7 @@ Buses
 
 Slack is each bus's worst in ps, in ``func`` mode unless the row says
 ``shift``, from ``make bus-report`` on the final netlists and extracted
-parasitics of both levels of run r13. The sessions read the SRAMs'
+parasitics of both levels of run r15. The sessions read the SRAMs'
 typical-only views at every corner, so every timing figure of this
 chapter is an estimate. Paths that start or end at an SRAM, those of the
 2 MiB array buses among them, depend on those views most, and every clock
@@ -51,10 +51,10 @@ insertion below).
      - M5 and M7 pins on the north and south edges, M2 to M7 in the spine
      - 1
      - none
-     - 97.6
-     - 23.7
-     - 324.8
-     - 12.2
+     - 96.0
+     - 33.3
+     - 322.8
+     - 10.7
    * - Core response
      - port response FIFOs to ``core<p>_rsp_*`` pins; ready back
      - 4 x 66
@@ -62,10 +62,10 @@ insertion below).
      - M5 and M7 pins on the north and south edges, M2 to M7 in the spine
      - 0
      - none
-     - 80.1
-     - 131.5
-     - 316.1
-     - 55.8
+     - 67.0
+     - 89.7
+     - 314.3
+     - 31.3
    * - Issue
      - issue registers to the bank input registers
      - 4 x 122
@@ -73,10 +73,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the bank pins
      - 0
      - none
-     - 340.5
-     - 166.7
-     - 667.2
-     - 63.7
+     - 389.6
+     - 133.4
+     - 675.9
+     - 55.1
    * - Result
      - bank result registers to the port response FIFOs and miss FIFOs
      - 4 x 49
@@ -84,10 +84,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the bank pins
      - 0
      - none
-     - 17.8
-     - 277.7
-     - 424.7
-     - 153.3
+     - 13.0
+     - 278.9
+     - 430.7
+     - 146.0
    * - 2 MiB array inputs
      - issue registers and the merge's key copy to the 2 MiB array
      - 4 x 103
@@ -95,10 +95,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the SRAM pins
      - 0
      - none
-     - 168.8
-     - 41.3
-     - 559.1
-     - 11.2
+     - 165.1
+     - 36.5
+     - 544.8
+     - 9.7
    * - 2 MiB array outputs
      - 2 MiB result registers to the port response FIFOs and miss FIFOs
      - 4 x 40
@@ -106,10 +106,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the SRAM pins
      - 0
      - none
-     - 44.7
-     - 64.3
-     - 470.0
-     - 24.6
+     - 64.8
+     - 70.5
+     - 460.8
+     - 18.3
    * - Walker request
      - walker interface to ``walker_req_*`` pins; ready back
      - 82
@@ -118,10 +118,10 @@ insertion below).
        ``u_bank1`` and ``u_bank3``
      - 1
      - none
-     - 20.6
-     - 51.2
-     - 193.9
-     - 14.8
+     - 25.5
+     - 93.4
+     - 180.4
+     - 50.0
    * - Walker packet
      - ``walker_pkt_*`` pins through a port buffer in the east strip and
        the feedthrough of ``u_bank1`` to the walker interface; ready back
@@ -131,10 +131,10 @@ insertion below).
        to M6 in ``u_bank1``, M2 to M7 in the spine
      - 0
      - ``u_bank1``
-     - 35.7
-     - 40.4
-     - 181.0
-     - 22.5
+     - 50.9
+     - 80.6
+     - 195.0
+     - 31.9
    * - Feedthrough
      - ``u_bank1`` ``feed_in`` pins on its outer edge to its ``feed_out``
        pins on the interface edge, 8 to 48 um up
@@ -147,10 +147,10 @@ insertion below).
        buffer, and ``feed_out`` goes to the walker interface. ``u_bank0``,
        ``u_bank2``, ``u_bank3``: every ``feed_in`` pin tied low by a
        ``TIELOx1_ASAP7_75t_L``, every ``feed_out`` pin open
-     - 35.7
-     - 40.4
-     - 181.0
-     - 22.5
+     - 50.9
+     - 80.6
+     - 195.0
+     - 31.9
    * - Reset
      - reset distribution register to each bank's local reset register
      - 4 x 1
@@ -158,10 +158,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the bank pins
      - 0
      - none
-     - 306.7
-     - 407.7
-     - 649.6
-     - 182.2
+     - 323.5
+     - 367.6
+     - 637.0
+     - 178.4
    * - Scan (``shift``)
      - ``scan_in`` pins to each bank's four chains, and on from the bank's
        ``scan_out`` pins to top chain flops
@@ -170,10 +170,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the bank pins
      - 0
      - none
-     - 6343.7
-     - 73.4
-     - 6618.3
-     - 17.5
+     - 6336.2
+     - 98.3
+     - 6607.3
+     - 45.8
    * - Scan enable (``shift``)
      - ``scan_en`` pin to the test enable of every clock gate, 1,038 at the
        top and 278 in each bank
@@ -183,10 +183,10 @@ insertion below).
        pins
      - 0
      - none
-     - 5380.4
-     - 230.6
-     - 6079.8
-     - 140.2
+     - 5554.9
+     - 271.7
+     - 6200.4
+     - 162.3
 
 The walker packet and the feedthrough rows share their worst paths, since
 every packet path runs through the feedthrough. Each packet input passes
@@ -233,61 +233,61 @@ their clock pins.
      - Clock at SS
      - Clock at FF
    * - Core request
-     - 702
-     - 349.1 to 462.7, mean 415.6
-     - 218.9 to 289.7, mean 259.9
+     - 699
+     - 330.4 to 442.8, mean 397.1
+     - 209.6 to 284.8, mean 250.1
    * - station ``g_port*.u_port.skid_*``
      - 324
-     - 353.1 to 460.2, mean 418.7
-     - 218.9 to 288.2, mean 261.8
+     - 357.1 to 442.8, mean 400.3
+     - 226.9 to 283.3, mean 251.9
    * - Core response
      - 347
-     - 338.8 to 461.0, mean 408.9
-     - 213.3 to 288.3, mean 255.1
+     - 315.3 to 437.5, mean 387.1
+     - 198.8 to 284.7, mean 243.5
    * - Issue
      - 1104
-     - 354.1 to 470.1, mean 422.7
-     - 220.1 to 304.2, mean 268.2
+     - 346.7 to 442.7, mean 390.4
+     - 219.5 to 282.7, mean 247.9
    * - Result
-     - 3137
-     - 338.7 to 474.4, mean 412.1
-     - 213.2 to 308.2, mean 256.9
+     - 3131
+     - 315.2 to 441.2, mean 388.0
+     - 198.6 to 284.7, mean 243.2
    * - 2 MiB array inputs
      - 817
-     - 352.0 to 468.8, mean 417.6
-     - 219.1 to 304.1, mean 262.8
+     - 344.2 to 441.6, mean 393.1
+     - 219.2 to 283.8, mean 248.5
    * - 2 MiB array outputs
      - 2707
-     - 351.7 to 472.8, mean 413.6
-     - 218.7 to 307.0, mean 258.6
+     - 341.7 to 441.1, mean 390.7
+     - 215.0 to 284.8, mean 245.8
    * - Walker request
      - 160
-     - 388.9 to 462.8, mean 425.7
-     - 253.8 to 303.8, mean 279.0
+     - 357.4 to 433.2, mean 398.8
+     - 232.0 to 286.0, mean 262.3
    * - station ``u_walker.skid_*``
      - 80
-     - 389.0 to 462.8, mean 425.8
-     - 254.0 to 303.8, mean 279.1
+     - 357.8 to 433.2, mean 398.7
+     - 232.4 to 286.0, mean 262.2
    * - Walker packet
      - 130
-     - 361.5 to 467.7, mean 405.7
-     - 224.1 to 305.0, mean 259.0
+     - 345.4 to 435.1, mean 384.8
+     - 220.0 to 286.5, mean 248.8
    * - Feedthrough
      - 130
-     - 361.5 to 467.7, mean 405.7
-     - 224.1 to 305.0, mean 259.0
+     - 345.4 to 435.1, mean 384.8
+     - 220.0 to 286.5, mean 248.8
    * - Reset
      - 5
-     - 352.0 to 461.4, mean 417.9
-     - 219.1 to 296.7, mean 266.5
+     - 353.4 to 429.8, mean 386.5
+     - 226.1 to 282.3, mean 248.4
    * - Scan
      - 48
-     - 360.6 to 462.6, mean 410.7
-     - 229.2 to 304.3, mean 262.2
+     - 347.1 to 433.1, mean 394.2
+     - 216.1 to 280.0, mean 251.7
    * - Scan enable
-     - 2193
-     - 320.8 to 430.2, mean 378.2
-     - 205.0 to 277.6, mean 242.0
+     - 2155
+     - 315.2 to 411.2, mean 360.4
+     - 198.6 to 266.6, mean 231.3
 
 The latest arrival is 474.4 ps at SS and 308.2 ps at FF, at registers of
 the result bus, against the specification's insertion cap of
@@ -313,12 +313,12 @@ worst over its queries.
    * - Bus
      - Modes
      - Queries
-     - Paths (r13)
+     - Paths (r15)
    * - Core request
      - ``func``
      - ``-from`` ports ``core*_req_valid core*_req_data*``;
        ``-to`` ports ``core*_req_ready``
-     - 706
+     - 703
    * - Core response
      - ``func``
      - ``-to`` ports ``core*_rsp_valid core*_rsp_data*``;
@@ -331,7 +331,7 @@ worst over its queries.
    * - Result
      - ``func``
      - ``-through`` pins ``u_bank*/result_*``
-     - 2,941
+     - 2,935
    * - 2 MiB array inputs
      - ``func``
      - ``-from`` every register clock pin outside ``g_lane*.u_array2m.*``
@@ -370,7 +370,7 @@ worst over its queries.
    * - Scan enable
      - ``shift``
      - ``-from`` port ``scan_en``
-     - 2,193
+     - 2,155
 
 A session must find paths for every bus of its mode. In ``func`` mode
 ``scan_en`` is held at 0, so the scan enable has no path there, and in
@@ -405,8 +405,8 @@ SDC needs (bank alone) or what the top's paths need (flat). A tied-off
 feedthrough copy has no timing, so only ``u_bank1``'s 129 ``feed_in`` and
 ``feed_out`` pins are counted. The latest time and the tightest need of a
 group can belong to different pins, so they do not give its slack. Figures
-are from run r13, in ps; its bank is run r11's, which r13 used byte for
-byte.
+are from run r15, in ps; its bank is run r14b's, which r15 wrote again
+byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -423,82 +423,82 @@ byte.
      - ``func``
      - 488 of 488
      - arrives 0 to 550
-     - arrives -15.5 to 573.6, needed by 691.3, slack 120.1
-     - arrives 89.5 to 377.3, needed by 687.2, slack 340.5
-     - arrives -8.5 to 562.7, needed by 831.8, slack 270.4
-     - arrives 35.9 to 205.1, needed by 830.1, slack 667.2
+     - arrives -15.7 to 579.7, needed by 693.8, slack 120.7
+     - arrives 76.8 to 406.2, needed by 695.7, slack 389.6
+     - arrives -8.5 to 565.7, needed by 829.9, slack 268.3
+     - arrives 29.6 to 202.4, needed by 829.5, slack 675.9
    * - ``result_*``
      - ``func``
      - 196 of 196
      - leaves 0 to 250
-     - leaves 122.7 to 212.6, needed by 235.9, slack 23.5
-     - leaves 109.5 to 235.5, needed by 227.5, slack 17.8
-     - leaves 72.3 to 123.0, needed by 228.4, slack 105.6
-     - leaves 63.0 to 134.2, needed by 553.8, slack 424.7
+     - leaves 121.8 to 216.8, needed by 236.1, slack 19.4
+     - leaves 111.3 to 249.5, needed by 238.5, slack 13.0
+     - leaves 61.7 to 119.7, needed by 228.4, slack 108.8
+     - leaves 53.6 to 130.7, needed by 554.7, slack 430.7
    * - ``feed_in*``
      - ``func``
      - 129 of 516
      - arrives 0 to 550
-     - arrives -9.0 to 585.4, needed by 585.5, slack 5.2
-     - arrives 4.9 to 633.0, needed by 663.3, slack 35.7
-     - arrives -4.8 to 569.1, needed by 609.6, slack 43.1
-     - arrives 0.1 to 595.1, needed by 773.0, slack 181.0
+     - arrives -11.2 to 613.9, needed by 579.9, slack 5.6
+     - arrives 0.4 to 665.6, needed by 667.7, slack 50.9
+     - arrives -6.1 to 586.9, needed by 622.3, slack 56.7
+     - arrives -4.4 to 615.2, needed by 783.7, slack 195.0
    * - ``feed_out*``
      - ``func``
      - 129 of 516
      - leaves 0 to 730
-     - leaves 64.8 to 710.8, needed by 715.6, slack 5.2
-     - leaves 73.3 to 756.6, needed by 774.1, slack 35.7
-     - leaves 41.9 to 665.3, needed by 708.2, slack 43.1
-     - leaves 44.4 to 690.7, needed by 863.3, slack 181.0
+     - leaves 72.5 to 710.4, needed by 715.7, slack 5.6
+     - leaves 85.3 to 753.2, needed by 775.2, slack 50.9
+     - leaves 43.2 to 651.8, needed by 708.0, slack 56.7
+     - leaves 45.8 to 679.8, needed by 857.6, slack 195.0
    * - ``rst_n``
      - ``func``
      - 4 of 4
      - arrives 0 to 300
-     - arrives -14.0 to 320.0, needed by 785.0, slack 465.0
-     - arrives 305.4 to 480.8, needed by 782.7, slack 306.7
-     - arrives -7.7 to 310.9, needed by 882.5, slack 571.6
-     - arrives 144.8 to 232.3, needed by 881.5, slack 649.6
+     - arrives -15.2 to 318.9, needed by 820.7, slack 501.8
+     - arrives 293.2 to 499.6, needed by 817.3, slack 323.5
+     - arrives -8.3 to 310.2, needed by 894.2, slack 584.0
+     - arrives 143.9 to 261.2, needed by 893.3, slack 637.0
    * - ``scan_en``
      - ``shift``
      - 4 of 4
      - arrives 0 to 3000
-     - arrives 5.5 to 3037.2, needed by 9432.1, slack 6394.9
-     - arrives 295.9 to 3664.3, needed by 9413.9, slack 5751.4
-     - arrives 4.4 to 3022.3, needed by 9673.9, slack 6651.7
-     - arrives 171.5 to 3380.2, needed by 9661.9, slack 6283.0
+     - arrives -18.4 to 3011.5, needed by 9462.3, slack 6450.8
+     - arrives 334.1 to 3729.7, needed by 9445.8, slack 5717.8
+     - arrives -11.0 to 3005.4, needed by 9670.4, slack 6665.1
+     - arrives 194.4 to 3405.5, needed by 9659.6, slack 6255.2
    * - ``scan_in*``
      - ``shift``
      - 16 of 16
      - arrives 0 to 3000
-     - arrives 4.2 to 3037.0, needed by 9808.4, slack 6773.0
-     - arrives 244.8 to 3470.4, needed by 9793.5, slack 6343.7
-     - arrives 3.6 to 3022.1, needed by 9889.9, slack 6868.6
-     - arrives 125.3 to 3271.2, needed by 9879.3, slack 6618.3
+     - arrives -19.3 to 3013.7, needed by 9809.6, slack 6799.3
+     - arrives 203.3 to 3490.8, needed by 9795.0, slack 6336.2
+     - arrives -11.5 to 3006.5, needed by 9891.7, slack 6887.0
+     - arrives 102.2 to 3287.3, needed by 9881.5, slack 6607.3
    * - ``scan_in*``
      - ``func``
      - 16 of 16
      - arrives 0 to 300
-     - arrives -15.4 to 319.8, needed by 808.4, slack 490.2
-     - arrives 238.6 to 767.5, needed by 793.5, slack 46.6
-     - arrives -8.4 to 310.8, needed by 889.9, slack 579.9
-     - arrives 120.0 to 565.3, needed by 879.3, slack 324.2
+     - arrives -15.3 to 322.3, needed by 809.6, slack 490.7
+     - arrives 211.4 to 799.9, needed by 795.0, slack 27.2
+     - arrives -8.3 to 311.9, needed by 891.7, slack 581.6
+     - arrives 103.4 to 590.7, needed by 881.5, slack 303.9
    * - ``scan_out*``
      - ``shift``
      - 16 of 16
      - leaves 0 to 7000
-     - leaves 106.3 to 196.4, needed by 7003.1, slack 6806.7
-     - leaves 92.7 to 219.0, needed by 9730.4, slack 9515.0
-     - leaves 50.9 to 96.7, needed by 6989.7, slack 6893.0
-     - leaves 41.1 to 108.0, needed by 9822.0, slack 9715.1
+     - leaves 121.3 to 225.5, needed by 6977.7, slack 6752.2
+     - leaves 106.1 to 253.2, needed by 9722.1, slack 9531.9
+     - leaves 59.3 to 115.9, needed by 6973.1, slack 6857.3
+     - leaves 49.2 to 129.0, needed by 9807.6, slack 9712.2
    * - ``scan_out*``
      - ``func``
      - 16 of 16
      - leaves 0 to 700
-     - leaves 106.3 to 196.4, needed by 685.9, slack 489.5
-     - leaves 92.7 to 219.0, needed by 730.4, slack 515.0
-     - leaves 50.9 to 96.7, needed by 678.4, slack 581.7
-     - leaves 41.1 to 108.0, needed by 822.0, slack 715.1
+     - leaves 121.3 to 225.5, needed by 686.2, slack 460.7
+     - leaves 106.1 to 253.2, needed by 722.1, slack 531.9
+     - leaves 59.3 to 115.9, needed by 678.6, slack 562.7
+     - leaves 49.2 to 129.0, needed by 807.6, slack 712.2
 
 .. list-table::
    :header-rows: 1
@@ -510,44 +510,44 @@ byte.
      - Slew, FF, bank alone and flat
    * - ``issue_*``
      - BUFx4_ASAP7_75t_R drive
-     - 246 BUFx2_ASAP7_75t_R, 117 BUFx3_ASAP7_75t_R, 60 BUFx5_ASAP7_75t_R, 59 BUFx6f_ASAP7_75t_R, 3 BUFx2_ASAP7_75t_L, 3 INVx1_ASAP7_75t_L
-     - 21.3 and 36.0
-     - 10.5 and 19.2
+     - 230 BUFx2_ASAP7_75t_R, 102 BUFx5_ASAP7_75t_R, 93 BUFx3_ASAP7_75t_R, 38 BUFx6f_ASAP7_75t_R, 21 BUFx2_ASAP7_75t_L, 4 INVx1_ASAP7_75t_L
+     - 31.0 and 35.1
+     - 15.7 and 17.9
    * - ``result_*``
      - 4 fF load
-     - 18.4 fF
-     - 28.1 and 106.7
-     - 14.7 and 52.5
+     - 13.8 fF
+     - 38.6 and 114.6
+     - 17.3 and 51.0
    * - ``feed_in*``
      - BUFx4_ASAP7_75t_R drive
      - 129 BUFx2_ASAP7_75t_L
-     - 41.3 and 57.7
-     - 22.1 and 30.7
+     - 110.8 and 154.5
+     - 74.0 and 95.6
    * - ``feed_out*``
      - 4 fF load
-     - 12.3 fF
-     - 27.6 and 71.6
-     - 14.2 and 36.2
+     - 10.7 fF
+     - 29.3 and 63.8
+     - 15.5 and 32.5
    * - ``rst_n``
      - BUFx4_ASAP7_75t_R drive
-     - 3 BUFx3_ASAP7_75t_R, 1 BUFx2_ASAP7_75t_R
-     - 16.9 and 28.1
-     - 7.8 and 13.0
+     - 3 BUFx2_ASAP7_75t_R, 1 BUFx3_ASAP7_75t_R
+     - 15.7 and 31.1
+     - 7.1 and 14.4
    * - ``scan_en``
      - BUFx4_ASAP7_75t_R drive
      - 2 BUFx5_ASAP7_75t_R, 2 BUFx3_ASAP7_75t_R
-     - 16.9 and 28.5
-     - 7.9 and 15.5
+     - 16.8 and 24.3
+     - 7.9 and 12.1
    * - ``scan_in*``
      - BUFx4_ASAP7_75t_R drive
-     - 11 BUFx2_ASAP7_75t_R, 3 BUFx2_ASAP7_75t_L, 2 BUFx3_ASAP7_75t_R
-     - 16.7 and 34.6
-     - 7.7 and 16.7
+     - 8 BUFx2_ASAP7_75t_R, 4 BUFx3_ASAP7_75t_R, 4 BUFx2_ASAP7_75t_L
+     - 19.0 and 30.9
+     - 9.3 and 14.2
    * - ``scan_out*``
      - 4 fF load
-     - 13.4 fF
-     - 40.5 and 114.0
-     - 17.8 and 49.0
+     - 15.6 fF
+     - 39.4 and 130.5
+     - 17.3 and 57.0
 
 .. list-table::
    :header-rows: 1
@@ -558,66 +558,66 @@ byte.
      - Clock pin, FF
      - Flop mean, FF
    * - u_bank0
-     - 224.4 to 261.4
-     - 412.1
-     - 149.1 to 175.4
-     - 264.7
+     - 217.4 to 253.1
+     - 396.9
+     - 143.7 to 169.1
+     - 255.1
    * - u_bank1
-     - 220.4 to 257.0
-     - 407.5
-     - 145.6 to 171.6
-     - 260.9
+     - 215.0 to 250.5
+     - 394.3
+     - 141.4 to 166.5
+     - 252.6
    * - u_bank2
-     - 227.5 to 265.2
-     - 415.2
-     - 152.4 to 179.5
-     - 268.3
+     - 216.9 to 253.1
+     - 396.6
+     - 144.4 to 170.2
+     - 256.0
    * - u_bank3
-     - 221.1 to 258.4
-     - 408.7
-     - 147.9 to 174.7
-     - 263.8
+     - 213.9 to 250.0
+     - 393.7
+     - 142.5 to 168.2
+     - 254.1
 
-The clock pins meet their budget: at most 265.2 ps at SS against 280 ps,
-and the four late arrivals within 8.2 ps of each other against 20 ps
+The clock pins meet their budget: at most 253.1 ps at SS against 280 ps,
+and the four late arrivals within 3.1 ps of each other against 20 ps
 (``make clock-report``, which works from unrounded arrivals). A bank's
-mean flop clock comes about 169 ps after the midpoint of its pin's early
+mean flop clock comes about 162 ps after the midpoint of its pin's early
 and late arrivals at SS.
 
 The bank-alone slack in the table comes from the bank's routed database
 alone against its SDC; the bank's own sign-off of that database reads
-+5.2 ps of setup (the feedthrough) and +9.0 ps of hold overall (run r13).
++5.6 ps of setup (the feedthrough) and +9.4 ps of hold overall (run r15).
 Against the budgets the flat top compares as follows:
 
-- ``issue_*`` arrive by 377.3 ps at SS, 196.3 ps earlier than the budget
-  allows at the bank's cells (573.6 ps).
-- ``result_*`` leave by 235.5 ps against 212.6 ps alone, since the loads
-  are up to 18.4 fF against 4 fF. The top needs them by 227.5 ps, 8.4 ps
-  before the SDC does (235.9 ps), and the group keeps 17.8 ps of slack
-  against 23.5 ps alone.
-- The walker packet reaches ``u_bank1``'s feedthrough 47.6 ps later than
-  the budget (633.0 against 585.4 ps). On its way from the port it passes
+- ``issue_*`` arrive by 406.2 ps at SS, 173.5 ps earlier than the budget
+  allows at the bank's cells (579.7 ps).
+- ``result_*`` leave by 249.5 ps against 216.8 ps alone, since the loads
+  are up to 13.8 fF against 4 fF. The top needs them by 238.5 ps, 2.4 ps
+  after the SDC does (236.1 ps), and the group keeps 13.0 ps of slack
+  against 19.4 ps alone.
+- The walker packet reaches ``u_bank1``'s feedthrough 51.7 ps later than
+  the budget (665.6 against 613.9 ps). On its way from the port it passes
   a strip buffer (``BUFx2_ASAP7_75t_L``), where the budget has a
-  ``BUFx4_ASAP7_75t_R`` at the pin, and it reaches the bank's cells with
-  57.7 ps of slew against 41.3 ps. The top's packet registers need it
-  77.8 ps later than the bank's SDC does (663.3 against 585.5 ps), so the
-  feedthrough's slack grows from 5.2 to 35.7 ps. ``feed_out`` carries up
-  to 12.3 fF, since each walker packet output now has its buffer at its
-  pin.
-- ``rst_n`` arrives 160.8 ps later than the budget (480.8 against
-  320.0 ps), with 306.7 ps of slack.
+  ``BUFx4_ASAP7_75t_R`` at the pin; the report gives the feedthrough's
+  inputs 154.5 ps of slew at SS against 110.8 ps alone (its slew column,
+  not read further here). The top's packet registers need it 87.8 ps
+  later than the bank's SDC does (667.7 against 579.9 ps), so the
+  feedthrough's slack grows from 5.6 to 50.9 ps. ``feed_out`` carries up
+  to 10.7 fF, since each walker packet output has its buffer at its pin.
+- ``rst_n`` arrives 180.7 ps later than the budget (499.6 against
+  318.9 ps), with 323.5 ps of slack.
 
-The scan inputs leave their budget. ``scan_in`` arrives up to 447.7 ps
-later than the budget in ``func`` (767.5 against 319.8 ps) and 433.4 ps
-later in ``shift``, and ``scan_en`` 627.1 ps later in ``shift``. Their
-slew at the bank's cells is at most 34.6 ps at SS, and ``scan_in`` keeps
-46.6 ps of setup slack in ``func``. The 10 ns shift period leaves more
+The scan inputs leave their budget. ``scan_in`` arrives up to 477.6 ps
+later than the budget in ``func`` (799.9 against 322.3 ps) and 477.1 ps
+later in ``shift``, and ``scan_en`` 718.2 ps later in ``shift``. Their
+slew at the bank's cells is at most 30.9 ps at SS, and ``scan_in`` keeps
+27.2 ps of setup slack in ``func``. The 10 ns shift period leaves more
 than 5.7 ns of slack in ``shift``.
 
-On ``issue_*`` and ``rst_n`` the flat slew at the bank's cells is 36.0 and
-28.1 ps, against 21.3 and 16.9 ps with the budget's driver. At the outputs
-the top's loads raise the slew of ``result_*`` (106.7 against 28.1 ps) and
-``scan_out*`` (114.0 against 40.5 ps). The bank's timing views limit the
+On ``issue_*`` and ``rst_n`` the flat slew at the bank's cells is 35.1 and
+31.1 ps, against 31.0 and 15.7 ps with the budget's driver. At the outputs
+the top's loads raise the slew of ``result_*`` (114.6 against 38.6 ps) and
+``scan_out*`` (130.5 against 39.4 ps). The bank's timing views limit the
 slew at every data input to 40 ps, but they time the pin with its own
 capacitance only, so the top's sign-off, which times the banks through
 those views, does not see the slews of the flat figures.
@@ -639,11 +639,11 @@ bank port times, port drivers and bank clock pins row for row, each bus's
 four slack figures and each bus's path count. It stops without writing
 when a table or a row is missing or the report is another run's; the
 prose figures are written by hand from the same report. ``make
-bus-plan-selftest`` checks that this chapter holds run r13's report
-(``tests/cases/bus_plan/buses_r13.rst``, written by ``make bus-report``),
+bus-plan-selftest`` checks that this chapter holds run r15's report
+(``tests/cases/bus_plan/buses_r15.rst``, written by ``make bus-report``),
 and that the updater stops on that report with a row removed and when
 named for another run; it failed on this chapter as it stood with run
-r09's figures. A session loads the design
+r09's figures, and again with run r13's once it named r15's report. A session loads the design
 exactly as flat timing does (below), by sourcing
 ``scripts/flat_timing.tcl`` up to its loading step, so the same inputs and
 the same checks on them apply. ``TOP_NETLIST``, ``TOP_SPEF``,
@@ -654,7 +654,8 @@ which flat timing reads too. The two differ in one place: flat timing's
 2 MiB array queries also end at the SRAM pins, while the report's end at
 registers only, because ``all_registers`` does not return the SRAMs. On
 r09 both gave the same worst slack for these buses.
-For r13 a flat session took 100 to 130 s and a bank session 10 to 14 s.
+For r15 a flat session took about 100 to 130 s and a bank session 11 to
+13 s, beside a sign-off run.
 
 A flat session finds the objects of every query of its mode before it
 times any, then searches each query for setup and for hold, collects the

@@ -4,7 +4,7 @@ Integration notes
 These notes are for the chip team that places the 32 copies of ``l2tlb``
 in the cluster floorplans, one copy a cluster. Every copy is the same
 hardened block with the same views, and each has its own clock tap, reset,
-scan chains and bump sites. Figures come from run r13 (release 1.1),
+scan chains and bump sites. Figures come from run r15 (release 1.2),
 unless a section names another run.
 
 Views
@@ -110,7 +110,7 @@ The block's SDC budgets the core ports at 350 ps of input and output delay,
 the walker ports at 550 ps, and ``rst_n``, ``scan_en``, ``scan_in`` and
 ``scan_out`` at 300 ps, each against the mean clock arrival at the block's
 registers, and every port at 3,000 ps in ``shift``. In flat timing of run
-r13 that mean is 413.6 ps at SS and 263.0 ps at FF (``make bus-report``).
+r15 that mean is 395.5 ps at SS and 252.0 ps at FF (``make bus-report``).
 Inputs are driven by a ``BUFx4_ASAP7_75t_R``, and outputs carry 4 fF, the
 walker outputs 10 fF.
 The budgets assume that the neighbour registers its side of each port.
@@ -125,7 +125,7 @@ The block has one clock, ``clk``. Its insertion, from the pin to any flop
 or SRAM clock pin, is at most 600 ps. The cores and the fabric tap the same
 cluster tree at the block's insertion, so that the registers on both sides
 of a port see about the same edge. The port registers are clocked as
-follows (``make bus-report``, run r13, ps from the edge at ``clk``).
+follows (``make bus-report``, run r15, ps from the edge at ``clk``).
 
 .. list-table::
    :header-rows: 1
@@ -136,29 +136,29 @@ follows (``make bus-report``, run r13, ps from the edge at ``clk``).
      - FF, earliest to latest
      - FF, mean
    * - core request
-     - 349.1 to 462.7
-     - 415.6
-     - 218.9 to 289.7
-     - 259.9
+     - 330.4 to 442.8
+     - 397.1
+     - 209.6 to 284.8
+     - 250.1
    * - core response
-     - 338.8 to 461.0
-     - 408.9
-     - 213.3 to 288.3
-     - 255.1
+     - 315.3 to 437.5
+     - 387.1
+     - 198.8 to 284.7
+     - 243.5
    * - walker request
-     - 388.9 to 462.8
-     - 425.7
-     - 253.8 to 303.8
-     - 279.0
+     - 357.4 to 433.2
+     - 398.8
+     - 232.0 to 286.0
+     - 262.3
    * - walker packet
-     - 361.5 to 467.7
-     - 405.7
-     - 224.1 to 305.0
-     - 259.0
+     - 345.4 to 435.1
+     - 384.8
+     - 220.0 to 286.5
+     - 248.8
 
-Over the whole block the insertion is 474.4 ps at SS and 308.2 ps at FF,
-with 75.7 ps and 57.6 ps of skew (``make clock-report``, run r13). A tap
-near 415 ps at SS and 265 ps at FF therefore matches the port registers
+Over the whole block the insertion is 455.3 ps at SS and 286.5 ps at FF,
+with 61.0 ps and 39.7 ps of skew (``make clock-report``, run r15). A tap
+near 395 ps at SS and 250 ps at FF therefore matches the port registers
 within their spread. In scan shift the clock runs at 100 MHz with ``scan_en`` high,
 which also enables every clock gate.
 
@@ -212,7 +212,7 @@ stitches the chains in this order and writes their lengths to
    :header-rows: 1
 
    * - Chains
-     - Flops each (run r13)
+     - Flops each (run r15)
    * - 0
      - 1,482 (1,082 in ``u_bank0``)
    * - 1 to 15
@@ -235,10 +235,10 @@ a 16 um pad, 96 points a rail, listed in ``signoff/l2tlb.power.toml``
 origin must therefore lie on the cluster's bump grid.
 
 The static drop is budgeted at TT, with each SRAM at 1.5 mW, at 1% inside
-a bank and 2% at the top, each rail. Sign-off gives 0.42% in the bank
-(run r13, the bank of r11) and 1.43% at the top on both rails
-(10.0 mV on VSS, 9.98 mV on VDD, run r13), from the block's own 96 points
-a rail. The block draws 83.5 mW at TT on the workload run (r13), an
+a bank and 2% at the top, each rail. Sign-off gives 0.39% in the bank
+(run r15, the bank of r14b) and 1.43% at the top on both rails
+(10 mV on each, run r15), from the block's own 96 points
+a rail. The block draws 84.2 mW at TT on the workload run (r15), an
 estimate.
 
 Figures on the SRAMs' typical-only views

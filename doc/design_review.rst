@@ -91,11 +91,12 @@ First review
        fed through tap buffers and each gate hung on the leaf that suits
        its registers; the bank alone reads insertion 223.3 ps and skew
        36.5 ps at SS (131.9 and 22.0 ps at FF), within its 250 and 50 ps.
-       runs/r14 (``make clock-report``, flat, final databases):
-       insertion 456.1 ps at SS and 293.3 ps at FF, skew 80.3 and
-       59.1 ps (limit 100; 0.3 ps over the 80 ps aimed at SS, between two
-       of the top's own registers), bank clock pins at most 248.2 ps
-       within 4.4 ps, SRAM hold at least 9.5 ps at FF. runs/r13: flat skew 75.7 and 57.6 ps, SRAM hold
+       runs/r15 (``make clock-report``, flat, final databases, the top's
+       leaves at 10 registers within 25 um): insertion 455.3 ps at SS and
+       286.5 ps at FF, skew 61.0 and 39.7 ps (limit 100, 80 aimed), bank
+       clock pins at most 253.1 ps within 3.1 ps, SRAM hold at least
+       9.6 ps at FF. runs/r14: flat skew 80.3 and 59.1 ps (0.3 ps over the
+       aim at SS, between two of the top's own registers). runs/r13: flat skew 75.7 and 57.6 ps, SRAM hold
        at least 7.8 ps at FF. runs/r09: skew 88.0 and 71.7 ps, bank
        clock pins at most 261.0 ps within 5.5 ps, SRAM clocks 428.9 to
        448.4 ps against a flop mean of 432.7 ps after the tree stage,

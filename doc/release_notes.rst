@@ -1,6 +1,60 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 has the flow of branch ``next-build-4``, merged into ``main``,
+and the layouts of its build, run r15: ``make signoff`` at commit 7fda4a6
+with 12 threads (runs/r15-top-clock.rst). The bank is run r14b's, which
+r15's stages wrote again byte for byte; the top was built from synthesis.
+The RTL is release 1.0's. The second ``make signoff`` of r15 (the first
+lost the top's routing check to a kill for memory, with a second sign-off
+beside it) printed SIGNOFF PASS for the bank (29 checks) and the top (30
+checks), and the project's own checks passed. ``signoff run --release``
+on the same build (its own output folders) printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS l2tlb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS l2tlb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+What changed since 1.1:
+
+- The bank's tree stage feeds each SRAM clock through a tap buffer at its
+  net's driver and hangs each clock gate on the leaf that brings its
+  registers nearest their median: the bank alone reads 36.5 ps of skew at
+  SS against its 50 ps share (59.9 ps in 1.1), and its clock slew at TT is
+  38.5 ps (52.9 ps).
+- Each of the bank's feedthroughs has a repeater midway between its pins.
+- The top's tree leaves take 10 registers within 25 um (20 within 50 um
+  before), since leaf nets route on M2 and M3: the top's clock slew at TT
+  is 45.4 ps against 60 ps (57.6 ps in 1.1), and the flat skew is 61.0 ps
+  at SS and 39.7 ps at FF (75.7 and 57.6 ps in 1.1).
+- The ECO stage buffers a bank input whose slew at SS is above 85% of the
+  view's limit; the worst bank input reads 33.98 ps against 40 ps.
+- The bus plan and the integration notes carry run r15's figures
+  (``make bus-report``).
+- The ECO brings an early SRAM clock to the registers' median with delay
+  buffers of a measured 25 ps, and its setup repair leaves buffers in
+  place (a crash in buffer removal).
+
+Figures (r15): top setup +15.9 ps and hold +7.7 ps at sign-off; flat
+``func`` +13.0 ps setup at SS and +9.0 ps hold at FF, ``shift`` +5,554.9
+and +9.0 ps; insertion 455.3 ps at SS and 286.5 ps at FF; top static drop
+1.43%, power 84.2 mW at TT (estimate); the bench on the final netlists
+2.62 lookups a cycle on the workload, 4.0 at peak and a hit latency of 5
+cycles. ``make check-handoff`` passes on 1.2's views: every arc
+of both levels' Liberty at SS and FF within 1.7 ps of flat timing.
+
+Open in 1.2:
+
+- The tree stage's mirroring step gives one of two results on the same
+  input; release 1.2's top has not been built from an empty folder (the
+  bank was, in r14).
+- The two bank reset mutants and the SRAMs' typical-only views stay as in
+  1.0.
+
 Release 1.1
 -----------
 

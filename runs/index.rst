@@ -219,6 +219,15 @@ routing. Figures that rest on the SRAMs' typical-only views
      - 0
      - pass (sign-off drc and lvs)
      - as r09 (165,987 um2 die); bank skew 36.5 ps, flat skew 80.3 ps at SS
+   * - r15
+     - both
+     - commit 7fda4a6, ``make signoff`` twice (folder copied from r14b's; bank equal to r14b's byte for byte, top from synthesis with leaves of 10 registers within 25 um and the ECO's bank input buffers): first run's top routing check killed for memory, second run SIGNOFF PASS on both levels; ``--release`` PASS on both; flat timing and the clock report pass
+     - bank +5.6, top +15.9 (sign-off); +13.0 (flat)
+     - 0
+     - bank +9.4, top +7.7 (sign-off); +9.0 (flat, FF)
+     - 0
+     - pass (sign-off drc and lvs)
+     - as r09 (165,987 um2 die); top clock slew 45.4 ps at TT, flat skew 61.0 ps at SS
 
 Records:
 
@@ -236,3 +245,4 @@ Records:
 - `r12-leaf-split.rst`
 - `r13-leaf-move.rst` (release 1.1)
 - `r14-bank-clock.rst` (also trial r14a)
+- `r15-top-clock.rst` (release 1.2)

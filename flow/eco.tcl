@@ -65,12 +65,10 @@ global_route -start_incremental
 # placement stage puts them together; this repairs a pair that repair or
 # legalization pulled apart.
 if {[info exists synchronizer_pairs]} {
-  foreach {first second} $synchronizer_pairs {
-    set first_inst [$block findInst $first]
-    set second_inst [$block findInst $second]
-    if {$first_inst eq "NULL" || $second_inst eq "NULL"} {
-      error "synchronizer stage $first or $second not found"
-    }
+  foreach stages [synchronizer_stages] {
+    lassign $stages first_inst second_inst
+    set first [$first_inst getName]
+    set second [$second_inst getName]
     lassign [$second_inst getLocation] x y
     lassign [$first_inst getLocation] first_x first_y
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -176,7 +174,7 @@ foreach block_name $hard_blocks {
 # 3. SRAM clock pins within sram_clock_window of the median of the register
 # clock pins: an SRAM clocked early or late adds to the spread that the
 # skew limit bounds. An early one gets delay buffers ahead of its own clock
-# buffer, as many as the deficit over one buffer's delay; their count is
+# buffer, as many as bring it nearest the median; their count is
 # fixed from the extracted arrival before any insertion, since the nets
 # that an insertion makes have no extracted wires to time the next one by.
 # A late one is fed from the tree net near it whose arrival, with its own
@@ -185,7 +183,9 @@ foreach block_name $hard_blocks {
 # (run r11).
 set sram_clock_window 30.0
 set delay_master BUFx4_ASAP7_75t_L
-set delay_ps 12.0
+# a delay buffer took 25.8 ps at SS with its wires in run r14a's bank, where
+# 12 ps put five ahead of an SRAM that was 79 ps early and left it 50 ps late
+set delay_ps 25.0
 set wire_ps_per_um 0.5
 set feed_radius_um 80.0
 set arrivals [lsort -real [lmap pin [all_registers -edge_triggered -clock_pins] {get_property $pin arrival_max_rise}]]
@@ -268,8 +268,9 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  set deficit [expr {$registers_median - $sram_clock_window - $arrival}]
-  set count [expr {$deficit > 0 ? min(6, int(ceil($deficit / $delay_ps))) : 0}]
+  # one outside the window is brought to the median, to the nearest buffer
+  set deficit [expr {$arrival < $registers_median - $sram_clock_window ? $registers_median - $arrival : 0}]
+  set count [expr {min(6, int(round($deficit / $delay_ps)))}]
   for {set added 1} {$added <= $count} {incr added} {
     set name [$buffer_inst getName]_delay_$added
     insert_buffer -buffer_cell $delay_master -load_pins [get_pins [$buffer_inst getName]/A] \
@@ -279,14 +280,62 @@ foreach inst [$block getInsts] {
     $pin $arrival $registers_median $count]
 }
 
-# 4. slew and load with a margin, then setup at the slow corner and hold at
-# the fast one, with the round's margins (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN
-# in ps) for the step to the rerouted wires
+# 4. slew and load with a margin
 repair_design -slew_margin 10 -cap_margin 10
 report_check_types -max_slew -max_capacitance -violators
+
+# 5. a hard block's input whose slew at SS is above block_input_slew_fraction
+# of its view's limit gets a buffer of its own at the pin, where a level sets
+# that fraction. repair_design splits loads and sizes drivers, which does not
+# help where the driver's own input edge is slow: in run r14's top an INVx1
+# with one bank pin and 1.04 fF of load passed on a 158.7 ps edge from its
+# flop as 40.08 ps against the view's 40 ps, and repair_design left it.
+if {[info exists block_input_slew_fraction]} {
+  foreach hard_block $hard_blocks {
+    set lib_text [read [open build/$hard_block/${hard_block}_SS.lib]]
+    set limits [dict create]
+    foreach {-> name limit} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;\s*max_transition : ([0-9.]+);} $lib_text] {
+      dict set limits $name $limit
+    }
+    if {![dict size $limits]} {
+      error "no input slew limits in the view of $hard_block"
+    }
+    set buffered 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $hard_block} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {![dict exists $limits $name] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+          continue
+        }
+        set pin [get_pins [$inst getName]/$name]
+        set slew [get_property $pin slew_max]
+        if {$slew <= $block_input_slew_fraction * [dict get $limits $name]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set buffer_name [$inst getName]_[regsub -all {[][]} $name _]_input
+        insert_buffer -buffer_cell $block_input_buffer -load_pins $pin \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name -net_name ${buffer_name}_net
+        puts [format "%s/%s: %.1f ps against %s ps, buffered" [$inst getName] $name $slew [dict get $limits $name]]
+        incr buffered
+      }
+    }
+    puts "$hard_block inputs: $buffered buffered"
+  }
+}
+
+# 6. setup at the slow corner and hold at the fast one, with the round's
+# margins (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN in ps) for the step to the
+# rerouted wires
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+# no buffer removal: its slew estimate crashed the bank's second round in
+# run r14 (signal 11 in Resizer::stitchTrees, after RSZ-0075 warnings)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 report_state "after the repairs, before routing"

@@ -184,6 +184,43 @@ foreach bterm [$block getBTerms] {
 }
 puts "output buffers held at their pins: [llength $held_buffers]"
 
+# where a level sets feedthrough_repeater_cell, a path from an input port
+# to an output port through their two port buffers gets a repeater midway
+# between the pins, held there through global placement like the output
+# buffers. Without it the bank's feedthrough ran 120 um of wire from one
+# buffer, and its setup slack at SS ended +5.2 ps in run r11 and -2.4 ps in
+# run r14 with the same placement, on the routes that each run drew
+if {[info exists feedthrough_repeater_cell]} {
+  set repeaters 0
+  foreach output_buffer $held_buffers {
+    set input_net [[$output_buffer findITerm A] getNet]
+    set driver [$input_net getFirstOutput]
+    if {[llength [$input_net getITerms]] != 2 || $driver eq "NULL" || \
+        ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set port_net [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$port_net getBTerms]] != 1 || [llength [$port_net getITerms]] != 1} {
+      continue
+    }
+    set input_port [lindex [$port_net getBTerms] 0]
+    set output_port [lindex [[[$output_buffer findITerm Y] getNet] getBTerms] 0]
+    lassign [$input_port getFirstPinLocation] found x0 y0
+    lassign [$output_port getFirstPinLocation] found x1 y1
+    set name [string map {[ _ ] _} [$output_port getName]]_repeater
+    insert_buffer -buffer_cell $feedthrough_repeater_cell -load_pins [get_pins [$output_buffer getName]/A] \
+      -location [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]] \
+      -buffer_name $name -net_name ${name}_net
+    # insert_buffer appends a number to the name: the repeater is found as
+    # the output buffer's new driver
+    set repeater [[[[$output_buffer findITerm A] getNet] getFirstOutput] getInst]
+    $repeater setPlacementStatus FIRM
+    lappend held_buffers $repeater
+    incr repeaters
+  }
+  puts "feedthrough repeaters held midway: $repeaters"
+}
+
 global_placement -timing_driven -density $place_density
 foreach buffer $held_buffers {
   $buffer setPlacementStatus PLACED
@@ -194,12 +231,8 @@ foreach buffer $held_buffers {
 # and the latest clock of the die (532.9 ps at SS, run r09's first pass)
 if {[info exists synchronizer_pairs]} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  foreach {first second} $synchronizer_pairs {
-    set first_inst [$block findInst $first]
-    set second_inst [$block findInst $second]
-    if {$first_inst eq "NULL" || $second_inst eq "NULL"} {
-      error "synchronizer stage $first or $second not found"
-    }
+  foreach stages [synchronizer_stages] {
+    lassign $stages first_inst second_inst
     lassign [$second_inst getLocation] x y
     $first_inst setLocation $x [expr {$y + $row_height}]
   }

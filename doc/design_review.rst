@@ -188,7 +188,7 @@ Second review
      - Ready and valid are driven from flops reset by the synchronized
        reset. They fall within 4 cycles of ``rst_n`` falling; the minimum
        reset length is 8 cycles.
-     - every bench run checks that ready and valid change only at clock edges, fall from the fourth edge after ``rst_n`` falls and stay low until the fourth edge after it rises
+     - every bench run checks that ready and valid change only at clock edges, fall from the third edge (ready) or the fourth (valid) after ``rst_n`` is seen low and stay low until the fourth edge after it is seen high, and a reset run holds every request valid and the packet valid high across the edges at which ready falls
 
 Protocol models
 ---------------

@@ -178,9 +178,10 @@ is reset synchronously.
    * - Length
      - ``rst_n`` held low for at least 8 cycles of a running ``clk``
    * - Outputs
-     - every ``ready`` and ``valid`` output low from the fourth rising edge
-       after ``rst_n`` is seen low, until the fourth rising edge after it is
-       seen high, and never changing between edges
+     - every ``ready`` output low from the third rising edge after ``rst_n``
+       is seen low and every ``valid`` output from the fourth, both until
+       the fourth rising edge after it is seen high, and never changing
+       between edges
    * - After release
      - lookups are accepted at once; the first walker request is a reset
        notice

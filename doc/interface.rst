@@ -182,7 +182,7 @@ Walker request format
      - Miss-queue entry of a walk, else zero
    * - 71:70
      - ``access``
-     - Access type of the first request of a walk, else zero
+     - Access field of the walk's first request, 3 included, else zero
    * - 69:0
      - ``key``
      - The walk's key; for invalidation done, the invalidation's key; for a reset notice, zero
@@ -251,7 +251,8 @@ Bits 127:126 give the packet type: 0 fill, 1 invalidation, 2 configuration,
      - Ignored
    * - 16
      - ``inject``
-     - The next 4 KiB or 2 MiB fill that is installed is written with its parity bit 0 inverted
+     - The next 4 KiB or 2 MiB fill that is installed is written with its parity bit 0 inverted.
+       A configuration with ``inject`` 0 cancels an inject not yet used.
    * - 15
      - ``enable_1g``
      - The 1 GiB array is used
@@ -276,15 +277,18 @@ Every lookup probes the 4 KiB, 2 MiB and 1 GiB arrays of its bank
 its ``space`` and ``vmid`` are the request's, and it is global or its
 ``asid`` is the request's. Where several sizes match, 4 KiB is taken
 before 2 MiB and 2 MiB before 1 GiB. A 4 KiB or 2 MiB entry whose parity
-check fails does not match and is invalidated.
+check fails does not match. A lookup invalidates every such entry of its
+sets, whether or not it would match.
 
 An uncontended hit shows ``rsp_valid`` exactly 5 cycles after the edge at
 which the request was accepted. A lookup that misses in all three arrays
 waits for a walk. Only the first miss of a key sends a walk. A miss whose
-key equals that of a waiting request, or whose ``space``, ``vmid``,
-``asid`` and ``vpn[35:9]`` equal those of an outstanding walk, sends no
-walk of its own and waits. It is walked on its own only if that walk's
-fill does not cover it.
+key equals that of a waiting request waits with that request. A miss whose
+``space``, ``vmid``, ``asid`` and ``vpn[35:9]`` equal those of a waiting
+request with a walk of its own, sent or still to be sent, sends no walk
+of its own and waits on that walk. Where there are several such walks, it
+waits on one of them (which one is free), and it is walked on its own only
+if that walk's fill does not cover it.
 
 Each port has 12 response credits, one per entry of its response FIFO. A
 request takes a credit when it is issued and returns it when the core
@@ -313,11 +317,39 @@ another walk's fill, where its walk was matched by an invalidation (the
 walk is then sent again), where its echoed key differs from the entry's
 key, or before the reset acknowledge that follows a reset.
 
-A waiting request that a fill does not cover is walked on its own, and
-several such requests can be walked at once. A lookup that was in flight
-when a fill with a fault was answered is walked again, since nothing was
-installed. While the miss queue has a free entry and the walker answers
-within W cycles, every miss is answered within W + 100 cycles.
+A waiting request that a fill does not cover is walked on its own, once
+for its key, and several keys can be walked at once. A lookup that was in
+flight when a fill with a fault was answered is walked again, since nothing
+was installed.
+
+While the miss queue has a free entry, the walker answers every walk
+within W cycles of taking it and the cores take their responses, a miss
+is answered within W + 100 cycles of its acceptance. The bound grows by W
+when the miss waits on a walk of its 2 MiB region whose fill does not
+cover it, by W for each invalidation that matches its walk, and by the
+time for which each packet taken in the meantime holds the packet channel
+(``walker_pkt_ready`` low), given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Channel held for
+   * - Invalidation by ASID or by VMID (a sweep of 256 sets)
+     - 269 cycles
+   * - Invalidation by address or of all
+     - 13 cycles
+   * - Configuration that clears 4 KiB or 2 MiB entries
+     - 13 cycles
+   * - Other configuration
+     - 8 cycles
+   * - Fill
+     - Until every request that it answers has been sent down a bank lane
+       and it has been written (10 cycles for a fill that answers one
+       request)
+
+An invalidation or configuration taken while invalidation done is held
+also holds the channel until the walker has taken that done.
 
 Ordering rules
 --------------
@@ -347,8 +379,12 @@ resource.
      - By address, a walk is matched on ``space``, ``vmid`` and
        ``vpn[35:18]``, whatever its ASID. By ASID on ``space``, ``vmid`` and
        ``asid``. By VMID on ``space`` and ``vmid``. All matches every walk.
-       A matched walk's fill is dropped and the walk is sent again, so its
-       requests are answered from the page table as it stands after the
+       A walk is outstanding from when it enters the walker request
+       registers, which can be before ``walker_req_valid`` shows it, until
+       its fill is taken. An invalidation matches the walks outstanding when
+       it takes effect, which is after it is taken. A matched walk's fill is
+       dropped and the walk is sent again once that fill has returned, so
+       its requests are answered from the page table as it stands after the
        invalidation.
    * - An invalidation and the arrays
      - By address, every entry of any ASID whose page covers ``vpn`` in
@@ -367,9 +403,10 @@ resource.
        an invalidation or configuration packet until it has taken effect
        in every array, and from a fill until every request that it answers
        has been sent down a bank lane and the fill has been written. Until
-       then a miss that the fill covers is answered by it. A second invalidation or a
-       configuration waits until invalidation done of the first has been
-       sent.
+       then a miss that the fill covers is answered by it. A second
+       invalidation or a configuration can be taken while invalidation done
+       of the first is held, and takes effect only after the walker has
+       taken that done.
    * - A full miss queue
      - Ports whose heads miss stop behind the full per-bank miss FIFO;
        hits in other banks, fills and completions go on.
@@ -382,16 +419,16 @@ resource.
 Reset
 -----
 
-``rst_n`` passes a two-flop synchronizer and is registered once more in
-each unit and at the entry of each bank. Every flop is then reset
-synchronously. The block reacts to ``rst_n`` falling within 4 cycles: from
-the fourth rising edge after ``rst_n`` is seen low, every ``ready`` and
-``valid`` output is low, and it stays low until the fourth rising edge
-after ``rst_n`` is seen high. These outputs are driven from flops, so a
-reset never makes them change between clock edges. The minimum reset
-length is 8 cycles of ``clk``, which covers the synchronizer, the unit
-reset registers and the one cycle that clears every pipeline, FIFO and
-handshake.
+``rst_n`` passes a two-flop synchronizer and the reset distribution
+register, and is registered once more in each unit and at the entry of each
+bank. Every flop is then reset synchronously. The block reacts to ``rst_n``
+falling within 4 cycles. Every ``ready`` output is low from the third
+rising edge after ``rst_n`` is seen low, and every ``valid`` output from
+the fourth. Both stay low until the fourth rising edge after ``rst_n`` is
+seen high. These outputs are driven from flops, so a reset never makes them
+change between clock edges. The minimum reset length is 8 cycles of
+``clk``, which covers the synchronizer, the unit reset registers and the
+one cycle that clears every pipeline, FIFO and handshake.
 
 A reset clears every valid bit, both FIFOs of every port, the miss queue
 and the configuration registers. The SRAM contents are kept but unused. A

@@ -138,8 +138,9 @@ being walked.
 
 A miss-queue entry that was answered by another walk's fill while its own
 walk is still out is kept out of use until that walk's fill has returned
-and been dropped. An invalidation marks every outstanding walk that it may
-cover, and the fill of a marked walk is dropped and the walk sent again.
+and been dropped. An invalidation marks every walk that it may cover and
+that is outstanding when it takes effect, and the fill of a marked walk is
+dropped and the walk sent again once that fill has returned.
 
 Floorplan
 ---------

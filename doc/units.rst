@@ -43,7 +43,13 @@ the result register. The ingress therefore issues nothing into a lane in
 the two cycles after a fill (edges I+1 and I+2), so no operation latches
 its SRAM address at I+4 and the next fill probes after the write.
 Invalidations, sweeps, flushes and parity errors clear valid bits at I+4.
-Hits update the pseudo-LRU bits at I+4.
+Hits update the pseudo-LRU bits at I+4. The bank forwards its writes, so an
+operation sees the valid and pseudo-LRU bits as left by every operation
+issued before it. The 2 MiB array reads its valid and LRU bits at I+2 and
+writes them at I+4 without forwarding, so an operation issued one or two
+cycles behind another in the same set reads them as they were before that
+operation. For example, a fill one or two cycles behind a hit in its set
+picks its victim from the LRU bit as it was before that hit.
 
 Lane operations
 ---------------
@@ -154,9 +160,10 @@ every node on w's path to point away from w. With fewer than 8 ways, a
 node whose upper half holds no way points at its lower half.
 
 A 2 MiB set has one LRU bit that points at its victim way. A hit or a fill
-of way w points it at the other way. The 1 GiB array takes a round-robin
-victim pointer that starts at entry 0 and moves on by one each time the
-victim is used.
+of way w points it at the other way. Every 4 KiB or 2 MiB array in which a
+lookup hits updates its own LRU bits, whichever size answers. The 1 GiB
+array takes a round-robin victim pointer that starts at entry 0 and moves
+on by one each time the victim is used.
 
 Reset clears every LRU bit and the pointer. A flush of the 4 KiB arrays
 clears their LRU bits too; a flush of the 2 MiB or 1 GiB array keeps its
@@ -267,7 +274,7 @@ notice or an invalidation done depend only on whether the skid register is
 empty, so ``walker_req_ready`` reaches no further than the two registers.
 A request taken while the output waits goes into the skid register and
 leaves next, in order. An invalidation done held in either register keeps
-the next invalidation waiting.
+the next invalidation or configuration from taking effect.
 
 Internal operations
 -------------------

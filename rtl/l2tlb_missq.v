@@ -236,14 +236,8 @@ module l2tlb_missq (
     end
   end
 
-  // match and pick
-  reg [63:0] key_leader;
-
-  always @* begin
-    for (slot = 0; slot < 16; slot = slot + 1)
-      key_leader[slot*4 +: 4] = own_walk[slot] ? slot[3:0] : leader[slot*4 +: 4];
-  end
-
+  // match and pick. A repeated key waits on the entry that holds it, so
+  // only that entry walks when the region walk's fill does not cover the key.
   wire [15:0] match_key = state_wait & upper_equal & lower_equal;
   wire [15:0] match_sibling = own_walk & upper_equal;
 
@@ -265,7 +259,7 @@ module l2tlb_missq (
       sibling_first[slot] = match_sibling[slot] & ~sibling_taken;
       sibling_taken = sibling_taken | match_sibling[slot];
       if (key_first[slot])
-        key_lead = key_lead | key_leader[slot*4 +: 4];
+        key_lead = key_lead | slot[3:0];
       if (sibling_first[slot])
         sibling_lead = sibling_lead | slot[3:0];
     end

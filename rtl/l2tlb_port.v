@@ -48,15 +48,18 @@ module l2tlb_port (
 
   always @(posedge clk) begin
     if (!reset_n_q) begin
-      ready_q <= 1'b0;
       head_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
-      ready_q <= ~skid_valid_next;
       head_valid_q <= head_valid_next;
       skid_valid_q <= skid_valid_next;
     end
   end
+
+  // ready falls with the unit's reset input, a cycle ahead of the rest, so
+  // that no request is taken at the edge at which the skid buffer clears
+  always @(posedge clk)
+    ready_q <= rst_n & reset_n_q & ~skid_valid_next;
 
   clock_gate u_head_gate (
     .clk         (clk),

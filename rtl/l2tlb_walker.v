@@ -114,14 +114,16 @@ module l2tlb_walker (
   wire full_next = packet_take | (packet_full & ~finish);
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       packet_full <= 1'b0;
-      packet_ready_q <= 1'b0;
-    end else begin
+    else
       packet_full <= full_next;
-      packet_ready_q <= ~full_next;
-    end
   end
+
+  // ready falls with the unit's reset input, a cycle ahead of the rest, so
+  // that no packet is taken at the edge at which the buffer clears
+  always @(posedge clk)
+    packet_ready_q <= rst_n & ~reset & ~full_next;
 
   // the buffer loads whenever it is empty, so the packet's valid bit, which
   // arrives late through the bank feedthrough, enables none of its flops; a

@@ -315,6 +315,7 @@ module l2tlb_tb;
   function automatic void engine();
     int n;
     bit hold_low;
+    bit ready_low;
     bit fresh;
     bit access_found;
     bit found;
@@ -329,6 +330,7 @@ module l2tlb_tb;
     judged = first_low_edge >= 0 && n >= first_low_edge + 4;
     resetting = low_edge > high_edge || n <= high_edge + 4;
     hold_low = low_edge > high_edge ? n >= low_edge + 4 : (n >= low_edge + 4 && n <= high_edge + 3);
+    ready_low = low_edge > high_edge ? n >= low_edge + 3 : (n >= low_edge + 3 && n <= high_edge + 3);
 
     if (low_edge > high_edge && n == low_edge + 4)
       enter_reset();
@@ -338,6 +340,9 @@ module l2tlb_tb;
     if (judged) begin
       if ($isunknown({req_ready, rsp_valid, walker_req_valid, walker_pkt_ready}))
         fail("a ready or valid output is unknown");
+      if (ready_low && {req_ready, walker_pkt_ready} != 0)
+        fail($sformatf("ready high from the third edge after rst_n was seen low at edge %0d (req_ready %b walker %b)",
+                       low_edge, req_ready, walker_pkt_ready));
       if (hold_low && {req_ready, rsp_valid, walker_req_valid, walker_pkt_ready} != 0)
         fail($sformatf("ready or valid high during reset (req_ready %b rsp_valid %b walker %b %b)", req_ready, rsp_valid,
                        walker_req_valid, walker_pkt_ready));
@@ -1082,6 +1087,77 @@ module l2tlb_tb;
     walker.latency_max = 30;
   endtask
 
+  // a key asked again while it waits on the walk of another key of its
+  // 2 MiB region is walked once, after that walk's 4 KiB fill
+  task automatic case_region_repeats();
+    key_t k;
+    key_t other;
+    int from;
+    int dones;
+    int copies;
+    for (int variant = 0; variant < 7; variant++) begin
+      k = page(0, 13, 1 + variant, 0);
+      other = k;
+      for (int i = 1; i < 512; i++) begin
+        other = with_vpn(k, {k.vpn[35:9], k.vpn[8:0] ^ 9'(i)});
+        if (!used_pages.exists(mapping.name_of(other)))
+          break;
+      end
+      used_pages[mapping.name_of(other)] = 1;
+      walker.hold(k, KEY_EXACT);
+      from = walker.mark();
+      void'(ask(0, k));
+      wait_walk(from, k, KEY_EXACT);
+      tick(5);
+      copies = 2;
+      case (variant)
+        0: begin
+          void'(ask(1, other));
+          void'(ask(1, other, 1));
+        end
+        1: begin
+          void'(ask(1, other));
+          void'(ask(2, other, 1));
+        end
+        2: begin
+          void'(ask(1, other));
+          tick(7);
+          void'(ask(2, other, 2));
+        end
+        3: begin
+          void'(ask(3, other));
+          tick(30);
+          void'(ask(3, other));
+        end
+        4: begin
+          for (int p = 1; p < 4; p++)
+            void'(ask(p, other, p - 1));
+          tick(3);
+          void'(ask(1, other));
+          copies = 4;
+        end
+        default: begin
+          void'(ask(1, other));
+          void'(ask(2, other, 1));
+        end
+      endcase
+      tick(40);
+
+      // the waited-on walk is matched by an invalidation and sent again
+      if (variant >= 5) begin
+        dones = walker.dones;
+        void'(walker.invalidate(variant == 5 ? BY_ADDRESS : BY_ASID, k, 0, 1));
+        wait_done(dones + 1);
+      end
+      walker.clear_holds();
+      void'(walker.release_walks(k, KEY_EXACT, edges));
+      settle();
+      expect_walks(from, k, KEY_EXACT, variant >= 5 ? 2 : 1, $sformatf("region walk, case %0d", variant));
+      expect_walks(from, other, KEY_EXACT, 1, $sformatf("%0d copies of a key behind a region walk, case %0d",
+                                                         copies, variant));
+    end
+  endtask
+
   // a lookup in flight when a fill is written sends no second walk
   task automatic case_fill_in_flight();
     key_t k;
@@ -1477,6 +1553,7 @@ module l2tlb_tb;
     case_small_lru();
     case_hits();
     case_merges();
+    case_region_repeats();
     case_fill_in_flight();
     case_faults();
     case_permissions();
@@ -2935,9 +3012,57 @@ module l2tlb_tb;
     end
   endtask
 
+  // every ready output falls at the third edge after rst_n is seen low,
+  // with valid held high on every port and on the packet channel. The
+  // requests hit in four banks, so that no port is full, and the packet is a
+  // configuration of the defaults, which is taken without effect before
+  // the reset acknowledge.
+  task automatic case_ready_at_reset();
+    key_t warm [4];
+    logic [4:0] ready_after [8];
+    for (int variant = 0; variant < 2; variant++) begin
+      all_lines_ready();
+      for (int p = 0; p < 4; p++) begin
+        warm[p] = page(0, 86, 1 + 4 * variant + p, 0, -1, 0, p);
+        lookup(p, warm[p]);
+      end
+      settle();
+      hold_line[LINE_PACKET] = 1'b1;
+      walker.configure(8'd0, 6'd0, 1'b1, 1'b1, 1'b0);
+      for (int p = 0; p < 4; p++)
+        repeat (100)
+          void'(ask(p, warm[p], p % 3));
+      tick(20);
+      #(period_ns * (0.2 + 0.4 * real'(variant)));
+      rst_n = 1'b0;
+      while (low_edge < high_edge)
+        tick();
+      while (edges < low_edge + 8) begin
+        ready_after[edges - low_edge] = {walker_pkt_ready, req_ready};
+        if (edges == low_edge + 2)
+          hold_line[LINE_PACKET] = 1'b0;
+        if (edges == low_edge + 3 && !(req_valid == 4'hf && walker_pkt_valid))
+          fail("bench: valid not held high at the third edge after rst_n was seen low");
+        tick();
+      end
+      if (ready_after[2] != 5'h1f)
+        fail($sformatf("bench: ready outputs %b after the second edge of reset, all high expected", ready_after[2]));
+      for (int e = 3; e < 8; e++)
+        if (ready_after[e] != 5'h00)
+          fail($sformatf("ready outputs %b after edge %0d of reset", ready_after[e], e));
+      for (int p = 0; p < 4; p++)
+        core_queue[p].delete();
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      wait_running();
+      settle();
+    end
+  endtask
+
   task automatic run_reset();
     int length;
     start_run();
+    case_ready_at_reset();
     case_reset_with_walks();
     case_invalidation_before_ack();
     case_reset_twice();

@@ -22,7 +22,7 @@ Buses
 
 Slack is each bus's worst in ps, in ``func`` mode unless the row says
 ``shift``, from ``make bus-report`` on the final netlists and extracted
-parasitics of both levels of run r15. The sessions read the SRAMs'
+parasitics of both levels of run r16. The sessions read the SRAMs'
 typical-only views at every corner, so every timing figure of this
 chapter is an estimate. Paths that start or end at an SRAM, those of the
 2 MiB array buses among them, depend on those views most, and every clock
@@ -51,10 +51,10 @@ insertion below).
      - M5 and M7 pins on the north and south edges, M2 to M7 in the spine
      - 1
      - none
-     - 96.0
-     - 33.3
-     - 322.8
-     - 10.7
+     - 193.4
+     - 26.9
+     - 379.3
+     - 9.0
    * - Core response
      - port response FIFOs to ``core<p>_rsp_*`` pins; ready back
      - 4 x 66
@@ -62,10 +62,10 @@ insertion below).
      - M5 and M7 pins on the north and south edges, M2 to M7 in the spine
      - 0
      - none
-     - 67.0
-     - 89.7
-     - 314.3
-     - 31.3
+     - 111.9
+     - 60.9
+     - 331.6
+     - 23.7
    * - Issue
      - issue registers to the bank input registers
      - 4 x 122
@@ -73,10 +73,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the bank pins
      - 0
      - none
-     - 389.6
-     - 133.4
-     - 675.9
-     - 55.1
+     - 399.5
+     - 152.0
+     - 685.1
+     - 65.6
    * - Result
      - bank result registers to the port response FIFOs and miss FIFOs
      - 4 x 49
@@ -84,10 +84,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the bank pins
      - 0
      - none
-     - 13.0
-     - 278.9
-     - 430.7
-     - 146.0
+     - 30.1
+     - 227.2
+     - 464.0
+     - 110.2
    * - 2 MiB array inputs
      - issue registers and the merge's key copy to the 2 MiB array
      - 4 x 103
@@ -95,10 +95,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the SRAM pins
      - 0
      - none
-     - 165.1
-     - 36.5
-     - 544.8
-     - 9.7
+     - 166.8
+     - 44.0
+     - 545.4
+     - 11.7
    * - 2 MiB array outputs
      - 2 MiB result registers to the port response FIFOs and miss FIFOs
      - 4 x 40
@@ -106,9 +106,9 @@ insertion below).
      - M2 to M7 in the spine, M4 at the SRAM pins
      - 0
      - none
-     - 64.8
-     - 70.5
-     - 460.8
+     - 98.4
+     - 56.2
+     - 509.1
      - 18.3
    * - Walker request
      - walker interface to ``walker_req_*`` pins; ready back
@@ -118,10 +118,10 @@ insertion below).
        ``u_bank1`` and ``u_bank3``
      - 1
      - none
-     - 25.5
-     - 93.4
-     - 180.4
-     - 50.0
+     - 33.7
+     - 64.4
+     - 199.8
+     - 34.6
    * - Walker packet
      - ``walker_pkt_*`` pins through a port buffer in the east strip and
        the feedthrough of ``u_bank1`` to the walker interface; ready back
@@ -131,10 +131,10 @@ insertion below).
        to M6 in ``u_bank1``, M2 to M7 in the spine
      - 0
      - ``u_bank1``
-     - 50.9
-     - 80.6
-     - 195.0
-     - 31.9
+     - 52.0
+     - 66.3
+     - 196.7
+     - 35.6
    * - Feedthrough
      - ``u_bank1`` ``feed_in`` pins on its outer edge to its ``feed_out``
        pins on the interface edge, 8 to 48 um up
@@ -147,10 +147,10 @@ insertion below).
        buffer, and ``feed_out`` goes to the walker interface. ``u_bank0``,
        ``u_bank2``, ``u_bank3``: every ``feed_in`` pin tied low by a
        ``TIELOx1_ASAP7_75t_L``, every ``feed_out`` pin open
-     - 50.9
-     - 80.6
-     - 195.0
-     - 31.9
+     - 52.0
+     - 66.3
+     - 196.7
+     - 35.6
    * - Reset
      - reset distribution register to each bank's local reset register
      - 4 x 1
@@ -158,10 +158,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the bank pins
      - 0
      - none
-     - 323.5
-     - 367.6
-     - 637.0
-     - 178.4
+     - 383.1
+     - 246.8
+     - 672.2
+     - 123.0
    * - Scan (``shift``)
      - ``scan_in`` pins to each bank's four chains, and on from the bank's
        ``scan_out`` pins to top chain flops
@@ -170,10 +170,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the bank pins
      - 0
      - none
-     - 6336.2
-     - 98.3
-     - 6607.3
-     - 45.8
+     - 6350.5
+     - 69.1
+     - 6630.1
+     - 22.2
    * - Scan enable (``shift``)
      - ``scan_en`` pin to the test enable of every clock gate, 1,038 at the
        top and 278 in each bank
@@ -183,10 +183,10 @@ insertion below).
        pins
      - 0
      - none
-     - 5554.9
-     - 271.7
-     - 6200.4
-     - 162.3
+     - 5400.6
+     - 323.3
+     - 6059.0
+     - 195.1
 
 The walker packet and the feedthrough rows share their worst paths, since
 every packet path runs through the feedthrough. Each packet input passes
@@ -195,12 +195,12 @@ fixes it in the east strip, in the row at the height of its ``feed_in``
 pin, and puts the port on M4 at that height, so that port, buffer and bank
 pin line up. Both nets are kept out of repair. The feedthrough's own
 delay, from a ``feed_in`` pin's first cell in ``u_bank1`` to the
-``feed_out`` pin's driver, is at most 129.2 ps at SS and 98.5 ps at FF,
+``feed_out`` pin's driver, is at most 131.1 ps at SS and 85.3 ps at FF,
 against the specification's 150 ps.
 
 ``func`` mode times the scan paths too, since it times the scan input of
-every flop. There the scan bus has 46.6 ps of setup and 73.4 ps of hold at
-SS, 324.2 ps of setup and 17.5 ps of hold at FF. Each chain is stitched in
+every flop. There the scan bus has 44.5 ps of setup and 69.1 ps of hold at
+SS, 326.7 ps of setup and 22.2 ps of hold at FF. Each chain is stitched in
 the placement stage in the order of the RTL (port, bank chain, top flops,
 ``scan_out``), so the path from a ``scan_in`` pin to its bank is placed
 and repaired like any other bus. The scan inputs of the banks still arrive
@@ -233,67 +233,68 @@ their clock pins.
      - Clock at SS
      - Clock at FF
    * - Core request
-     - 699
-     - 330.4 to 442.8, mean 397.1
-     - 209.6 to 284.8, mean 250.1
+     - 706
+     - 325.1 to 448.7, mean 398.9
+     - 205.5 to 284.6, mean 251.6
    * - station ``g_port*.u_port.skid_*``
      - 324
-     - 357.1 to 442.8, mean 400.3
-     - 226.9 to 283.3, mean 251.9
+     - 353.3 to 448.4, mean 401.5
+     - 221.9 to 283.9, mean 252.9
    * - Core response
-     - 347
-     - 315.3 to 437.5, mean 387.1
-     - 198.8 to 284.7, mean 243.5
+     - 346
+     - 320.7 to 458.3, mean 397.1
+     - 203.1 to 289.5, mean 250.5
    * - Issue
      - 1104
-     - 346.7 to 442.7, mean 390.4
-     - 219.5 to 282.7, mean 247.9
+     - 342.8 to 450.9, mean 387.7
+     - 213.9 to 285.9, mean 245.2
    * - Result
-     - 3131
-     - 315.2 to 441.2, mean 388.0
-     - 198.6 to 284.7, mean 243.2
+     - 3144
+     - 294.4 to 460.3, mean 393.8
+     - 188.9 to 290.7, mean 248.7
    * - 2 MiB array inputs
-     - 817
-     - 344.2 to 441.6, mean 393.1
-     - 219.2 to 283.8, mean 248.5
+     - 812
+     - 336.7 to 456.1, mean 396.4
+     - 213.3 to 290.9, mean 250.0
    * - 2 MiB array outputs
-     - 2707
-     - 341.7 to 441.1, mean 390.7
-     - 215.0 to 284.8, mean 245.8
+     - 2705
+     - 332.0 to 460.3, mean 398.1
+     - 210.7 to 290.7, mean 250.9
    * - Walker request
      - 160
-     - 357.4 to 433.2, mean 398.8
-     - 232.0 to 286.0, mean 262.3
+     - 361.2 to 430.8, mean 392.8
+     - 225.5 to 270.8, mean 245.3
    * - station ``u_walker.skid_*``
      - 80
-     - 357.8 to 433.2, mean 398.7
-     - 232.4 to 286.0, mean 262.2
+     - 362.6 to 430.8, mean 393.5
+     - 226.7 to 270.8, mean 245.9
    * - Walker packet
      - 130
-     - 345.4 to 435.1, mean 384.8
-     - 220.0 to 286.5, mean 248.8
+     - 358.6 to 434.8, mean 394.5
+     - 224.8 to 271.4, mean 247.5
    * - Feedthrough
      - 130
-     - 345.4 to 435.1, mean 384.8
-     - 220.0 to 286.5, mean 248.8
+     - 358.6 to 434.8, mean 394.5
+     - 224.8 to 271.4, mean 247.5
    * - Reset
      - 5
-     - 353.4 to 429.8, mean 386.5
-     - 226.1 to 282.3, mean 248.4
+     - 343.9 to 417.8, mean 380.7
+     - 217.9 to 263.5, mean 240.8
    * - Scan
      - 48
-     - 347.1 to 433.1, mean 394.2
-     - 216.1 to 280.0, mean 251.7
+     - 345.8 to 444.6, mean 392.2
+     - 218.0 to 282.7, mean 249.0
    * - Scan enable
-     - 2155
-     - 315.2 to 411.2, mean 360.4
-     - 198.6 to 266.6, mean 231.3
+     - 2189
+     - 294.4 to 424.1, mean 359.9
+     - 188.9 to 274.3, mean 230.5
 
-The latest arrival is 474.4 ps at SS and 308.2 ps at FF, at registers of
-the result bus, against the specification's insertion cap of
-600 ps, so the cap covers every station and every bus end with 125.6 ps to
-spare. The stations themselves are clocked by 460.2 ps (port request skid
-registers) and 462.8 ps (walker request skid registers) at SS.
+The latest arrival is 460.3 ps at SS, at registers of the result bus and
+of the 2 MiB array outputs, and 290.9 ps at FF, at registers of the 2 MiB
+array inputs. The specification's insertion cap of 600 ps therefore covers
+every station and every bus end with 139.7 ps to spare. The stations
+themselves are clocked by 448.4 ps (port request skid registers) and
+430.8 ps (walker request skid registers) at SS.
 
 Path selection
 --------------
@@ -313,17 +314,17 @@ worst over its queries.
    * - Bus
      - Modes
      - Queries
-     - Paths (r15)
+     - Paths (r16)
    * - Core request
      - ``func``
      - ``-from`` ports ``core*_req_valid core*_req_data*``;
        ``-to`` ports ``core*_req_ready``
-     - 703
+     - 710
    * - Core response
      - ``func``
      - ``-to`` ports ``core*_rsp_valid core*_rsp_data*``;
        ``-from`` ports ``core*_rsp_ready``
-     - 351
+     - 350
    * - Issue
      - ``func``
      - ``-through`` pins ``u_bank*/issue_*``
@@ -331,17 +332,17 @@ worst over its queries.
    * - Result
      - ``func``
      - ``-through`` pins ``u_bank*/result_*``
-     - 2,935
+     - 2,948
    * - 2 MiB array inputs
      - ``func``
      - ``-from`` every register clock pin outside ``g_lane*.u_array2m.*``
        ``-to`` every register and SRAM data pin inside it
-     - 844
+     - 842
    * - 2 MiB array outputs
      - ``func``
      - ``-from`` every register and SRAM clock pin inside
        ``g_lane*.u_array2m.*`` ``-to`` every data pin outside it
-     - 2,550
+     - 2,548
    * - Walker request
      - ``func``
      - ``-to`` ports ``walker_req_valid walker_req_data*``;
@@ -370,7 +371,7 @@ worst over its queries.
    * - Scan enable
      - ``shift``
      - ``-from`` port ``scan_en``
-     - 2,155
+     - 2,189
 
 A session must find paths for every bus of its mode. In ``func`` mode
 ``scan_en`` is held at 0, so the scan enable has no path there, and in
@@ -405,8 +406,8 @@ SDC needs (bank alone) or what the top's paths need (flat). A tied-off
 feedthrough copy has no timing, so only ``u_bank1``'s 129 ``feed_in`` and
 ``feed_out`` pins are counted. The latest time and the tightest need of a
 group can belong to different pins, so they do not give its slack. Figures
-are from run r15, in ps; its bank is run r14b's, which r15 wrote again
-byte for byte.
+are from run r16, in ps. Its bank was built from an empty folder in r16,
+and its figures equal r15's.
 
 .. list-table::
    :header-rows: 1
@@ -424,81 +425,81 @@ byte for byte.
      - 488 of 488
      - arrives 0 to 550
      - arrives -15.7 to 579.7, needed by 693.8, slack 120.7
-     - arrives 76.8 to 406.2, needed by 695.7, slack 389.6
+     - arrives 92.3 to 373.7, needed by 694.5, slack 399.5
      - arrives -8.5 to 565.7, needed by 829.9, slack 268.3
-     - arrives 29.6 to 202.4, needed by 829.5, slack 675.9
+     - arrives 40.6 to 187.5, needed by 829.4, slack 685.1
    * - ``result_*``
      - ``func``
      - 196 of 196
      - leaves 0 to 250
      - leaves 121.8 to 216.8, needed by 236.1, slack 19.4
-     - leaves 111.3 to 249.5, needed by 238.5, slack 13.0
+     - leaves 113.2 to 244.5, needed by 260.2, slack 30.1
      - leaves 61.7 to 119.7, needed by 228.4, slack 108.8
-     - leaves 53.6 to 130.7, needed by 554.7, slack 430.7
+     - leaves 54.2 to 130.6, needed by 581.7, slack 464.0
    * - ``feed_in*``
      - ``func``
      - 129 of 516
      - arrives 0 to 550
      - arrives -11.2 to 613.9, needed by 579.9, slack 5.6
-     - arrives 0.4 to 665.6, needed by 667.7, slack 50.9
+     - arrives -1.6 to 669.8, needed by 672.0, slack 52.0
      - arrives -6.1 to 586.9, needed by 622.3, slack 56.7
-     - arrives -4.4 to 615.2, needed by 783.7, slack 195.0
+     - arrives -2.4 to 615.3, needed by 783.3, slack 196.7
    * - ``feed_out*``
      - ``func``
      - 129 of 516
      - leaves 0 to 730
      - leaves 72.5 to 710.4, needed by 715.7, slack 5.6
-     - leaves 85.3 to 753.2, needed by 775.2, slack 50.9
+     - leaves 85.7 to 754.4, needed by 782.9, slack 52.0
      - leaves 43.2 to 651.8, needed by 708.0, slack 56.7
-     - leaves 45.8 to 679.8, needed by 857.6, slack 195.0
+     - leaves 47.6 to 680.2, needed by 848.1, slack 196.7
    * - ``rst_n``
      - ``func``
      - 4 of 4
      - arrives 0 to 300
      - arrives -15.2 to 318.9, needed by 820.7, slack 501.8
-     - arrives 293.2 to 499.6, needed by 817.3, slack 323.5
+     - arrives 174.6 to 439.8, needed by 818.1, slack 383.1
      - arrives -8.3 to 310.2, needed by 894.2, slack 584.0
-     - arrives 143.9 to 261.2, needed by 893.3, slack 637.0
+     - arrives 89.5 to 226.8, needed by 893.4, slack 672.2
    * - ``scan_en``
      - ``shift``
      - 4 of 4
      - arrives 0 to 3000
      - arrives -18.4 to 3011.5, needed by 9462.3, slack 6450.8
-     - arrives 334.1 to 3729.7, needed by 9445.8, slack 5717.8
+     - arrives 240.2 to 3647.0, needed by 9445.6, slack 5802.5
      - arrives -11.0 to 3005.4, needed by 9670.4, slack 6665.1
-     - arrives 194.4 to 3405.5, needed by 9659.6, slack 6255.2
+     - arrives 155.9 to 3372.1, needed by 9659.4, slack 6289.8
    * - ``scan_in*``
      - ``shift``
      - 16 of 16
      - arrives 0 to 3000
      - arrives -19.3 to 3013.7, needed by 9809.6, slack 6799.3
-     - arrives 203.3 to 3490.8, needed by 9795.0, slack 6336.2
+     - arrives 238.7 to 3461.8, needed by 9792.0, slack 6350.5
      - arrives -11.5 to 3006.5, needed by 9891.7, slack 6887.0
-     - arrives 102.2 to 3287.3, needed by 9881.5, slack 6607.3
+     - arrives 124.6 to 3265.5, needed by 9880.3, slack 6630.1
    * - ``scan_in*``
      - ``func``
      - 16 of 16
      - arrives 0 to 300
      - arrives -15.3 to 322.3, needed by 809.6, slack 490.7
-     - arrives 211.4 to 799.9, needed by 795.0, slack 27.2
+     - arrives 238.9 to 767.8, needed by 792.0, slack 44.5
      - arrives -8.3 to 311.9, needed by 891.7, slack 581.6
-     - arrives 103.4 to 590.7, needed by 881.5, slack 303.9
+     - arrives 127.3 to 569.0, needed by 880.3, slack 326.7
    * - ``scan_out*``
      - ``shift``
      - 16 of 16
      - leaves 0 to 7000
      - leaves 121.3 to 225.5, needed by 6977.7, slack 6752.2
-     - leaves 106.1 to 253.2, needed by 9722.1, slack 9531.9
+     - leaves 101.3 to 259.7, needed by 9684.3, slack 9485.6
      - leaves 59.3 to 115.9, needed by 6973.1, slack 6857.3
-     - leaves 49.2 to 129.0, needed by 9807.6, slack 9712.2
+     - leaves 47.3 to 127.6, needed by 9785.6, slack 9690.1
    * - ``scan_out*``
      - ``func``
      - 16 of 16
      - leaves 0 to 700
      - leaves 121.3 to 225.5, needed by 686.2, slack 460.7
-     - leaves 106.1 to 253.2, needed by 722.1, slack 531.9
+     - leaves 101.3 to 259.7, needed by 684.3, slack 485.6
      - leaves 59.3 to 115.9, needed by 678.6, slack 562.7
-     - leaves 49.2 to 129.0, needed by 807.6, slack 712.2
+     - leaves 47.3 to 127.6, needed by 785.6, slack 690.1
 
 .. list-table::
    :header-rows: 1
@@ -510,14 +511,14 @@ byte for byte.
      - Slew, FF, bank alone and flat
    * - ``issue_*``
      - BUFx4_ASAP7_75t_R drive
-     - 230 BUFx2_ASAP7_75t_R, 102 BUFx5_ASAP7_75t_R, 93 BUFx3_ASAP7_75t_R, 38 BUFx6f_ASAP7_75t_R, 21 BUFx2_ASAP7_75t_L, 4 INVx1_ASAP7_75t_L
-     - 31.0 and 35.1
-     - 15.7 and 17.9
+     - 239 BUFx2_ASAP7_75t_R, 91 BUFx3_ASAP7_75t_R, 77 BUFx6f_ASAP7_75t_R, 56 BUFx5_ASAP7_75t_R, 23 BUFx2_ASAP7_75t_L, 2 INVx1_ASAP7_75t_L
+     - 31.0 and 36.1
+     - 15.7 and 20.2
    * - ``result_*``
      - 4 fF load
-     - 13.8 fF
-     - 38.6 and 114.6
-     - 17.3 and 51.0
+     - 13.7 fF
+     - 38.6 and 116.9
+     - 17.3 and 49.3
    * - ``feed_in*``
      - BUFx4_ASAP7_75t_R drive
      - 129 BUFx2_ASAP7_75t_L
@@ -525,29 +526,29 @@ byte for byte.
      - 74.0 and 95.6
    * - ``feed_out*``
      - 4 fF load
-     - 10.7 fF
-     - 29.3 and 63.8
-     - 15.5 and 32.5
+     - 19.9 fF
+     - 29.3 and 80.0
+     - 15.5 and 39.2
    * - ``rst_n``
      - BUFx4_ASAP7_75t_R drive
-     - 3 BUFx2_ASAP7_75t_R, 1 BUFx3_ASAP7_75t_R
-     - 15.7 and 31.1
-     - 7.1 and 14.4
+     - 2 BUFx3_ASAP7_75t_R, 2 BUFx2_ASAP7_75t_R
+     - 15.7 and 29.6
+     - 7.1 and 13.9
    * - ``scan_en``
      - BUFx4_ASAP7_75t_R drive
-     - 2 BUFx5_ASAP7_75t_R, 2 BUFx3_ASAP7_75t_R
-     - 16.8 and 24.3
-     - 7.9 and 12.1
+     - 3 BUFx3_ASAP7_75t_R, 1 BUFx5_ASAP7_75t_R
+     - 16.8 and 25.1
+     - 7.9 and 13.0
    * - ``scan_in*``
      - BUFx4_ASAP7_75t_R drive
-     - 8 BUFx2_ASAP7_75t_R, 4 BUFx3_ASAP7_75t_R, 4 BUFx2_ASAP7_75t_L
-     - 19.0 and 30.9
-     - 9.3 and 14.2
+     - 9 BUFx2_ASAP7_75t_R, 4 BUFx3_ASAP7_75t_R, 2 BUFx2_ASAP7_75t_L, 1 BUFx2_ASAP7_75t_SL
+     - 19.0 and 32.7
+     - 9.3 and 15.4
    * - ``scan_out*``
      - 4 fF load
-     - 15.6 fF
-     - 39.4 and 130.5
-     - 17.3 and 57.0
+     - 18.1 fF
+     - 39.4 and 154.5
+     - 17.3 and 64.9
 
 .. list-table::
    :header-rows: 1
@@ -558,66 +559,68 @@ byte for byte.
      - Clock pin, FF
      - Flop mean, FF
    * - u_bank0
-     - 217.4 to 253.1
-     - 396.9
-     - 143.7 to 169.1
-     - 255.1
+     - 218.7 to 254.8
+     - 398.6
+     - 143.9 to 169.0
+     - 255.2
    * - u_bank1
-     - 215.0 to 250.5
-     - 394.3
-     - 141.4 to 166.5
-     - 252.6
+     - 213.1 to 248.7
+     - 392.5
+     - 139.1 to 163.7
+     - 250.1
    * - u_bank2
-     - 216.9 to 253.1
-     - 396.6
-     - 144.4 to 170.2
-     - 256.0
+     - 210.2 to 245.5
+     - 389.5
+     - 137.1 to 161.6
+     - 248.0
    * - u_bank3
-     - 213.9 to 250.0
-     - 393.7
-     - 142.5 to 168.2
-     - 254.1
+     - 204.5 to 239.2
+     - 383.5
+     - 133.0 to 157.1
+     - 243.8
 
-The clock pins meet their budget: at most 253.1 ps at SS against 280 ps,
-and the four late arrivals within 3.1 ps of each other against 20 ps
+The clock pins meet their budget: at most 254.8 ps at SS against 280 ps,
+and the four late arrivals within 15.5 ps of each other against 20 ps
 (``make clock-report``, which works from unrounded arrivals). A bank's
 mean flop clock comes about 162 ps after the midpoint of its pin's early
 and late arrivals at SS.
 
 The bank-alone slack in the table comes from the bank's routed database
-alone against its SDC; the bank's own sign-off of that database reads
-+5.6 ps of setup (the feedthrough) and +9.4 ps of hold overall (run r15).
+alone against its SDC. The bank's own sign-off of that database reads
++5.6 ps of setup (the feedthrough) and +9.4 ps of hold overall in run r16,
+the same as in r15.
 Against the budgets the flat top compares as follows:
 
-- ``issue_*`` arrive by 406.2 ps at SS, 173.5 ps earlier than the budget
+- ``issue_*`` arrive by 373.7 ps at SS, 206.0 ps earlier than the budget
   allows at the bank's cells (579.7 ps).
-- ``result_*`` leave by 249.5 ps against 216.8 ps alone, since the loads
-  are up to 13.8 fF against 4 fF. The top needs them by 238.5 ps, 2.4 ps
-  after the SDC does (236.1 ps), and the group keeps 13.0 ps of slack
-  against 19.4 ps alone.
-- The walker packet reaches ``u_bank1``'s feedthrough 51.7 ps later than
-  the budget (665.6 against 613.9 ps). On its way from the port it passes
+- ``result_*`` leave by 244.5 ps against 216.8 ps alone, since the loads
+  are up to 13.7 fF against 4 fF. The top needs them by 260.2 ps, 24.1 ps
+  after the SDC does (236.1 ps), so the group has 30.1 ps of slack against
+  19.4 ps alone.
+- The walker packet reaches ``u_bank1``'s feedthrough 55.9 ps later than
+  the budget (669.8 against 613.9 ps). On its way from the port it passes
   a strip buffer (``BUFx2_ASAP7_75t_L``), where the budget has a
   ``BUFx4_ASAP7_75t_R`` at the pin; the report gives the feedthrough's
   inputs 154.5 ps of slew at SS against 110.8 ps alone (its slew column,
-  not read further here). The top's packet registers need it 87.8 ps
-  later than the bank's SDC does (667.7 against 579.9 ps), so the
-  feedthrough's slack grows from 5.6 to 50.9 ps. ``feed_out`` carries up
-  to 10.7 fF, since each walker packet output has its buffer at its pin.
-- ``rst_n`` arrives 180.7 ps later than the budget (499.6 against
-  318.9 ps), with 323.5 ps of slack.
+  not read further here). The top's packet registers need it 92.1 ps
+  later than the bank's SDC does (672.0 against 579.9 ps), so the
+  feedthrough's slack grows from 5.6 to 52.0 ps. ``feed_out`` carries up
+  to 19.9 fF, and each of its outputs drives one gate of the walker
+  interface.
+- ``rst_n`` arrives 120.9 ps later than the budget (439.8 against
+  318.9 ps), with 383.1 ps of slack.
 
-The scan inputs leave their budget. ``scan_in`` arrives up to 477.6 ps
-later than the budget in ``func`` (799.9 against 322.3 ps) and 477.1 ps
-later in ``shift``, and ``scan_en`` 718.2 ps later in ``shift``. Their
-slew at the bank's cells is at most 30.9 ps at SS, and ``scan_in`` keeps
-27.2 ps of setup slack in ``func``. The 10 ns shift period leaves more
-than 5.7 ns of slack in ``shift``.
+The scan inputs leave their budget. ``scan_in`` arrives up to 445.5 ps
+later than the budget in ``func`` (767.8 against 322.3 ps) and 448.1 ps
+later in ``shift``, and ``scan_en`` 635.5 ps later in ``shift``. Their
+slew at the bank's cells is at most 32.7 ps at SS, and ``scan_in`` keeps
+44.5 ps of setup slack in ``func``. The 10 ns shift period leaves more
+than 5.8 ns of slack in ``shift``.
 
-On ``issue_*`` and ``rst_n`` the flat slew at the bank's cells is 35.1 and
-31.1 ps, against 31.0 and 15.7 ps with the budget's driver. At the outputs
-the top's loads raise the slew of ``result_*`` (114.6 against 38.6 ps) and
-``scan_out*`` (130.5 against 39.4 ps). The bank's timing views limit the
+On ``issue_*`` and ``rst_n`` the flat slew at the bank's cells is 36.1 and
+29.6 ps, against 31.0 and 15.7 ps with the budget's driver. At the outputs
+the top's loads raise the slew of ``result_*`` (116.9 against 38.6 ps) and
+``scan_out*`` (154.5 against 39.4 ps). The bank's timing views limit the
 slew at every data input to 40 ps, but they time the pin with its own
 capacitance only, so the top's sign-off, which times the banks through
 those views, does not see the slews of the flat figures.
@@ -639,11 +642,12 @@ bank port times, port drivers and bank clock pins row for row, each bus's
 four slack figures and each bus's path count. It stops without writing
 when a table or a row is missing or the report is another run's; the
 prose figures are written by hand from the same report. ``make
-bus-plan-selftest`` checks that this chapter holds run r15's report
-(``tests/cases/bus_plan/buses_r15.rst``, written by ``make bus-report``),
+bus-plan-selftest`` checks that this chapter holds run r16's report
+(``tests/cases/bus_plan/buses_r16.rst``, written by ``make bus-report``),
 and that the updater stops on that report with a row removed and when
-named for another run; it failed on this chapter as it stood with run
-r09's figures, and again with run r13's once it named r15's report. A session loads the design
+named for another run. It failed on this chapter as it stood with an
+earlier run's figures each time it was pointed at a new report, last with
+run r15's figures once it named r16's report. A session loads the design
 exactly as flat timing does (below), by sourcing
 ``scripts/flat_timing.tcl`` up to its loading step, so the same inputs and
 the same checks on them apply. ``TOP_NETLIST``, ``TOP_SPEF``,
@@ -654,8 +658,8 @@ which flat timing reads too. The two differ in one place: flat timing's
 2 MiB array queries also end at the SRAM pins, while the report's end at
 registers only, because ``all_registers`` does not return the SRAMs. On
 r09 both gave the same worst slack for these buses.
-For r15 a flat session took about 100 to 130 s and a bank session 11 to
-13 s, beside a sign-off run.
+For r16 a flat session took about 90 to 120 s and a bank session 16 to
+22 s, beside a sign-off run.
 
 A flat session finds the objects of every query of its mode before it
 times any, then searches each query for setup and for hold, collects the

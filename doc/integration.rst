@@ -4,7 +4,7 @@ Integration notes
 These notes are for the chip team that places the 32 copies of ``l2tlb``
 in the cluster floorplans, one copy a cluster. Every copy is the same
 hardened block with the same views, and each has its own clock tap, reset,
-scan chains and bump sites. Figures come from run r15 (release 1.2),
+scan chains and bump sites. Figures come from run r16 (release 1.3),
 unless a section names another run.
 
 Views
@@ -110,7 +110,7 @@ The block's SDC budgets the core ports at 350 ps of input and output delay,
 the walker ports at 550 ps, and ``rst_n``, ``scan_en``, ``scan_in`` and
 ``scan_out`` at 300 ps, each against the mean clock arrival at the block's
 registers, and every port at 3,000 ps in ``shift``. In flat timing of run
-r15 that mean is 395.5 ps at SS and 252.0 ps at FF (``make bus-report``).
+r16 that mean is 394.8 ps at SS and 250.4 ps at FF (``make bus-report``).
 Inputs are driven by a ``BUFx4_ASAP7_75t_R``, and outputs carry 4 fF, the
 walker outputs 10 fF.
 The budgets assume that the neighbour registers its side of each port.
@@ -125,7 +125,7 @@ The block has one clock, ``clk``. Its insertion, from the pin to any flop
 or SRAM clock pin, is at most 600 ps. The cores and the fabric tap the same
 cluster tree at the block's insertion, so that the registers on both sides
 of a port see about the same edge. The port registers are clocked as
-follows (``make bus-report``, run r15, ps from the edge at ``clk``).
+follows (``make bus-report``, run r16, ps from the edge at ``clk``).
 
 .. list-table::
    :header-rows: 1
@@ -136,28 +136,28 @@ follows (``make bus-report``, run r15, ps from the edge at ``clk``).
      - FF, earliest to latest
      - FF, mean
    * - core request
-     - 330.4 to 442.8
-     - 397.1
-     - 209.6 to 284.8
-     - 250.1
+     - 325.1 to 448.7
+     - 398.9
+     - 205.5 to 284.6
+     - 251.6
    * - core response
-     - 315.3 to 437.5
-     - 387.1
-     - 198.8 to 284.7
-     - 243.5
+     - 320.7 to 458.3
+     - 397.1
+     - 203.1 to 289.5
+     - 250.5
    * - walker request
-     - 357.4 to 433.2
-     - 398.8
-     - 232.0 to 286.0
-     - 262.3
+     - 361.2 to 430.8
+     - 392.8
+     - 225.5 to 270.8
+     - 245.3
    * - walker packet
-     - 345.4 to 435.1
-     - 384.8
-     - 220.0 to 286.5
-     - 248.8
+     - 358.6 to 434.8
+     - 394.5
+     - 224.8 to 271.4
+     - 247.5
 
-Over the whole block the insertion is 455.3 ps at SS and 286.5 ps at FF,
-with 61.0 ps and 39.7 ps of skew (``make clock-report``, run r15). A tap
+Over the whole block the insertion is 468.8 ps at SS and 299.2 ps at FF,
+with 82.9 ps and 56.1 ps of skew (``make clock-report``, run r16). A tap
 near 395 ps at SS and 250 ps at FF therefore matches the port registers
 within their spread. In scan shift the clock runs at 100 MHz with ``scan_en`` high,
 which also enables every clock gate.
@@ -213,7 +213,7 @@ stitches the chains in this order and writes their lengths to
    :header-rows: 1
 
    * - Chains
-     - Flops each (run r15)
+     - Flops each (run r16)
    * - 0
      - 1,482 (1,082 in ``u_bank0``)
    * - 1 to 15
@@ -237,10 +237,9 @@ origin must therefore lie on the cluster's bump grid.
 
 The static drop is budgeted at TT, with each SRAM at 1.5 mW, at 1% inside
 a bank and 2% at the top, each rail. Sign-off gives 0.39% in the bank
-(run r15, the bank of r14b) and 1.43% at the top on both rails
-(10 mV on each, run r15), from the block's own 96 points
-a rail. The block draws 84.2 mW at TT on the workload run (r15), an
-estimate.
+and 1.43% at the top on both rails (10 mV on each, run r16), from the
+block's own 96 points a rail. The block draws 84.2 mW at TT on the
+workload run (r16), an estimate.
 
 Figures on the SRAMs' typical-only views
 ----------------------------------------

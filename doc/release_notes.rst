@@ -1,6 +1,47 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 changes the top level's RTL in two places and has the layouts
+of run r16: ``make signoff`` at commit e3956d8 with 12 threads, in a build
+folder that started empty (runs/r16-rtl-fixes.rst). The bank partition's
+RTL and flow are release 1.2's, and its build equals r15's in every
+sign-off figure. ``make signoff`` printed SIGNOFF PASS for the bank (29
+checks) and the top (30 checks), and the project's own checks passed.
+
+What changed since 1.2:
+
+- A miss whose key equals that of a request waiting on a walk of its
+  2 MiB region now waits on that request, so the key is walked once when
+  the region walk's fill does not cover it. Before, every copy of the key
+  was walked.
+- Every ready output is low from the third rising edge after ``rst_n``
+  is seen low, so no request or packet is taken at the edge at which its
+  unit's reset takes effect. Release is unchanged.
+- The interface chapter states the miss bound with the waits that extend
+  it and the time each packet holds the packet channel, and closes nine
+  places where the behaviour was left to be guessed.
+- The bus plan carries run r16's figures (``make bus-report``).
+
+Figures (r16): top setup +16.7 ps and hold +5.7 ps at sign-off; flat
+``func`` +16.7 ps setup at SS and +5.7 ps hold at FF, ``shift`` +5,400.6
+and +5.7 ps; insertion 468.8 ps at SS and 299.2 ps at FF; flat skew
+82.9 ps at SS (61.0 ps in r15), within the specification's 100 ps but
+above the 80 ps aimed at; top static drop 1.43%, power 84.2 mW at TT
+(estimate); the bench on the final netlists 2.62 lookups a cycle on the
+workload, 4.0 at peak and a hit latency of 5 cycles. ``signoff run
+--release`` and ``make check-handoff`` were not run on r16.
+
+Open in 1.3:
+
+- The flat skew aim of 80 ps (82.9 ps at SS in r16).
+- The tree stage's mirroring step gives one of two results on the same
+  input (r13); r16 built both levels from an empty folder once.
+- The two bank reset mutants and the SRAMs' typical-only views stay as in
+  1.0.
+
 Release 1.2
 -----------
 

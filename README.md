@@ -10,82 +10,83 @@ each) and four 64x256 SRAMs, 36 macros in all.
 
 ![routed top level](runs/l2tlb_route.png)
 
-**Status: release 1.2, signed off. Run r15 (commit 7fda4a6, 12 threads, `make signoff`) printed SIGNOFF PASS for `l2tlb_bank` (29 checks) and for `l2tlb` (30 checks), and every own check passed; `signoff run --release` passed on both levels of the same build.**
-Release 1.2 is branch `next-build-4` merged into `main`: the bank's tree
-stage feeds the SRAM clocks through tap buffers and hangs each clock gate
-on the leaf that suits its registers, the bank's feedthroughs have a
-repeater midway (runs/r14-bank-clock.rst), the top's tree leaves are
-smaller (10 registers within 25 um), and the ECO buffers a bank input
-whose slew nears the view's limit (runs/r15-top-clock.rst). The bank's
-skew share is met (36.5 ps at SS on the bank alone against 50 ps), the
-top's clock slew at TT is 45.4 ps against 60 ps, and the flat skew is
-61.0 ps at SS, within the 80 ps aimed at. The bank of r15 is r14b's,
-byte for byte; r15 rebuilt the top from synthesis in a folder copied from
-r14b's. The first `make signoff` of r15 failed the top's routing check
-when the kernel killed the tool for memory, with a second sign-off
-running beside it; the second, run alone, is the one quoted. `make
-check-handoff` passes on r15's views, every arc within 1.7 ps of flat
-timing, and `make bus-report` wrote the bus plan's figures. The
-figures below are r15's unless a row names another run. Timing and power
-through the SRAMs rest on their typical-only views, so they are
-estimates.
+**Status: release 1.3, signed off. Run r16 (commit e3956d8, 12 threads, `make signoff` in a build folder that started empty) printed SIGNOFF PASS for `l2tlb_bank` (29 checks) and for `l2tlb` (30 checks), and every own check passed. `signoff run --release` was not run on r16.**
+Release 1.3 changes the top level's RTL in two places (runs/r16-rtl-fixes.rst).
+A key asked again while it waits on another key's walk of its 2 MiB
+region is now walked once, and every ready output is low from the third
+rising edge after `rst_n` is seen low, so that no port takes a transfer
+into a unit in reset. The bank's RTL and flow are release 1.2's. r16
+built both levels from an empty folder; the bank's sign-off figures equal
+r15's, and the top was built again from synthesis. The top's flat skew is
+82.9 ps at SS, within the specification's 100 ps but above the 80 ps
+aimed at (61.0 ps in r15), and the four bank clock pins lie within
+15.5 ps (3.1 ps in r15). `make bus-report` wrote the bus plan's figures
+from r16's build. The figures below are r16's unless a row names another
+run. Timing and power through the SRAMs rest on their typical-only
+views, so they are estimates.
 
-RTL freeze: declared at the RTL of commit 9d6a8ea, which r08 to r15
-implement. A later change needs a reason from a report, a review row or
-a failing test, named in its commit message.
+RTL freeze: declared at the RTL of commit 9d6a8ea and changed since only
+at e3956d8, for the two faults above, each named with its failing bench
+case in the commit message. r16 implements e3956d8. A later change needs
+a reason from a report, a review row or a failing test, named in its
+commit message.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained lookups a cycle (workload) | at least 2.4 | 2.62 RTL, 2.62 final netlists | sign-off bench (r15); `make netlist-bench` (r15) |
-| Peak lookups a cycle | at least 4.0 | 4.0 RTL, 4.0 final netlists | sign-off bench (r15); `make netlist-bench` (r15) |
-| Hit latency | at most 6 cycles | 5 RTL, 5 final netlists | sign-off bench (r15); `make netlist-bench` (r15) |
-| Bench runs passing | 12 of 12 | 12 of 12, also on both levels' synthesized and final netlists | sign-off bench and gatesim (r15) |
-| Mutants caught, top | 85% of all, 70% in control | 30 of 30, 20 of 20 | sign-off mutants (r15) |
-| Mutants caught, bank | 85% of all, 70% in control | 30 of 30, 18 of 20 (two reset mutants below the specified reset length, runs/r09) | bank sign-off mutants (r15) |
+| Sustained lookups a cycle (workload) | at least 2.4 | 2.62 RTL, 2.62 final netlists | sign-off bench (r16); `make netlist-bench` (r16) |
+| Peak lookups a cycle | at least 4.0 | 4.0 RTL, 4.0 final netlists | sign-off bench (r16); `make netlist-bench` (r16) |
+| Hit latency | at most 6 cycles | 5 RTL, 5 final netlists | sign-off bench (r16); `make netlist-bench` (r16) |
+| Bench runs passing | 12 of 12 | 12 of 12, also on both levels' synthesized and final netlists | sign-off bench and gatesim (r16) |
+| Mutants caught, top | 85% of all, 70% in control | 30 of 30, 20 of 20 | sign-off mutants (r16) |
+| Mutants caught, bank | 85% of all, 70% in control | 30 of 30, 18 of 20 (two reset mutants below the specified reset length, runs/r09) | bank sign-off mutants (r16) |
 | Coverage, bank | 90% of lines and branches | 100% lines, 92.9% branches | sign-off coverage (in CI) |
-| Coverage, top | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off coverage (r13, in CI) |
+| Coverage, top | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off coverage (r16, in CI) |
 | Protocol models | no error | no error in 8 runs | `make model` |
-| Cells, bank and top | at most 24,000 and 98,000 (twice each level's logic) | bank 9,919; top 49,651 (54,874 synthesized) | sign-off size (r15) |
-| Top flops (20 chains of 1,500) | at most 12,688 | 12,345 registers; chains of 1,482 to 1,483 | sign-off (r15); `make check-floorplan` (r15) |
-| Scan shift through every chain | pass | bank 4 of 4, top 20 of 20 (final netlists with the banks inside) | `make check-scan` (r15) |
-| Die area | bank at most 28,600 um2, top at most 166,000 um2 | bank 146.88 x 194.40 um (28,553 um2); top 410.94 x 403.92 um (165,987 um2) | sign-off goals (r15) |
-| Bank utilization | 52% | 51.7% routed, 51.3% of the core at placement | bank sign-off, `make check-floorplan` (r15; the bank is r14b's) |
-| Bank setup and hold WNS | 0 | +5.6 ps (SS), +9.4 ps (FF) | bank sign-off (r15) |
-| Bank clock insertion, skew (the bank alone) | at most 250 ps, 50 ps (the bank's share of the 100 ps) | 223.3 ps, 36.5 ps at SS; 131.9 ps, 22.0 ps at FF | `make clock-report FLAT_DESIGN=l2tlb_bank` (r14b, the bank of r15; 59.9 ps at SS on r11's bank of release 1.1) |
-| Bank static IR drop, power | at most 1% | 0.39%; 15.8 mW at TT (estimate) | bank sign-off (r15) |
-| Top setup and hold WNS, sign-off (bank views) | 0 | setup +15.9 ps, hold +7.7 ps, all modes and corners | sign-off (r15) |
-| Setup WNS, flat | 0 | `func` +13.0 ps (SS), +180.4 ps (FF); `shift` +5,554.9 ps, +6,200.4 ps | `make flat` (r15) |
-| Hold WNS, flat | 0 | `func` +27.7 ps (SS), +9.0 ps (FF); `shift` +25.3 ps, +9.0 ps | `make flat` (r15) |
-| Clock insertion, flat | at most 600 ps | 455.3 ps at SS, 286.5 ps at FF | `make clock-report` (r15) |
-| Clock skew, flat | at most 100 ps (80 ps aimed) | 61.0 ps at SS, 39.7 ps at FF | `make clock-report` (r15; 80.3 ps at SS in r14) |
-| Bank clock pin latency | at most 280 ps, within 20 ps | at most 253.1 ps within 3.1 ps (SS); 170.2 ps within 3.6 ps (FF) | `make clock-report` (r15) |
-| SRAM hold, flat, FF | 0 | +9.6 ps at a bank 3 SRAM way | `make clock-report` (r15) |
-| Clock slew at TT | at most 60 ps | bank 38.5 ps; top 45.4 ps | sign-off (r15; top 64.8 ps in r14, 57.6 ps in r13) |
-| Top aspect ratio, channel | at most 1.2, at most 12 um | 1.02, 10.80 um | `make check-floorplan` (r15) |
-| SLVT share | at most 28% each level | bank 2.2%, top 0.0% | `make check-floorplan` (r15) |
-| Top static IR drop | at most 2% | 1.43% (10 mV) on VSS and on VDD | sign-off (r15, bump sites as sources) |
-| Top power | | 84.2 mW at TT on the workload run, SRAMs at 1.5 mW each (estimate) | sign-off (r15) |
-| Top DRC, LVS, router violations | pass, 0 | DRC pass, LVS pass, 0 | sign-off (r15) |
-| Top data pin slew | at most each view's limit | 33.98 ps at `u_bank2/issue_tag[24]` (SS) against the bank view's 40 ps | sign-off electrical (r15; 40.08 ps in r14) |
+| Cells, bank and top | at most 24,000 and 98,000 (twice each level's logic) | bank 9,919; top 49,474 (54,676 synthesized) | sign-off size (r16) |
+| Top flops (20 chains of 1,500) | at most 12,688 | 12,345 registers; chains of 1,482 to 1,483 | sign-off (r16); `make check-floorplan` (r16) |
+| Scan shift through every chain | pass | bank 4 of 4, top 20 of 20 (final netlists with the banks inside) | `make check-scan` (r16) |
+| Die area | bank at most 28,600 um2, top at most 166,000 um2 | bank 146.88 x 194.40 um (28,553 um2); top 410.94 x 403.92 um (165,987 um2) | sign-off goals (r16) |
+| Bank utilization | 52% | 51.7% routed, 51.3% of the core at placement | bank sign-off, `make check-floorplan` (r16) |
+| Bank setup and hold WNS | 0 | +5.6 ps (SS), +9.4 ps (FF) | bank sign-off (r16) |
+| Bank clock insertion, skew (the bank alone) | at most 250 ps, 50 ps (the bank's share of the 100 ps) | 223.3 ps, 36.5 ps at SS; 131.9 ps, 22.0 ps at FF | `make clock-report FLAT_DESIGN=l2tlb_bank` (r14b, whose sign-off figures r16's bank repeats; not run on r16) |
+| Bank static IR drop, power | at most 1% | 0.39%; 15.8 mW at TT (estimate) | bank sign-off (r16) |
+| Top setup and hold WNS, sign-off (bank views) | 0 | setup +16.7 ps, hold +5.7 ps, all modes and corners | sign-off (r16) |
+| Setup WNS, flat | 0 | `func` +16.7 ps (SS), +196.7 ps (FF); `shift` +5,400.6 ps, +6,059.0 ps | `make flat` (r16) |
+| Hold WNS, flat | 0 | `func` +26.0 ps (SS), +5.7 ps (FF); `shift` +26.0 ps, +5.7 ps | `make flat` (r16) |
+| Clock insertion, flat | at most 600 ps | 468.8 ps at SS, 299.2 ps at FF | `make clock-report` (r16) |
+| Clock skew, flat | at most 100 ps (80 ps aimed) | 82.9 ps at SS, 56.1 ps at FF | `make clock-report` (r16; 61.0 ps at SS in r15) |
+| Bank clock pin latency | at most 280 ps, within 20 ps | at most 254.8 ps within 15.5 ps (SS); 169.0 ps within 11.9 ps (FF) | `make clock-report` (r16; within 3.1 ps at SS in r15) |
+| SRAM hold, flat, FF | 0 | +5.7 ps at a 2 MiB array SRAM (lane 0) | `make clock-report` (r16) |
+| Clock slew at TT | at most 60 ps | bank 38.5 ps; top 46.8 ps | sign-off (r16; top 45.4 ps in r15, 64.8 ps in r14) |
+| Top aspect ratio, channel | at most 1.2, at most 12 um | 1.02, 10.80 um | `make check-floorplan` (r16) |
+| SLVT share | at most 28% each level | bank 2.2%, top 0.0% | `make check-floorplan` (r16) |
+| Top static IR drop | at most 2% | 1.43% (10 mV) on VSS and on VDD | sign-off (r16, bump sites as sources) |
+| Top power | | 84.2 mW at TT on the workload run, SRAMs at 1.5 mW each (estimate) | sign-off (r16) |
+| Top DRC, LVS, router violations | pass, 0 | DRC pass, LVS pass, 0 | sign-off (r16) |
+| Top data pin slew | at most each view's limit | 33.97 ps at `u_bank3/issue_ppn[1]` (SS) against the bank view's 40 ps | sign-off electrical (r16; 40.08 ps in r14) |
 
-Closed since release 1.1: the bank's skew share (r14, 36.5 ps at SS
-against 50 ps), the top's clock slew at TT and its bank input slews
-(r15), the flat skew aim (r15, 61.0 ps at SS), and both levels' sign-off
-with and without `--release` on one build (r15). Closed before:
-specification, RTL at full size (WAYS = 8) and RTL freeze, bench and
-protocol models, coverage and mutants at both levels, the hand-off views
-and their check. Open, none of it in `signoff/pending`:
+Closed in release 1.3: the repeated walk of a key behind a region walk
+and the ready outputs at reset (r16, bench cases failing on the RTL
+before), the specification's miss bound and the places that a reader
+had to guess, and a build of both levels from an empty folder (r16).
+Closed before: the bank's skew share (r14), the top's clock slew at TT
+and its bank input slews (r15), specification, RTL at full size (WAYS =
+8) and RTL freeze, bench and protocol models, coverage and mutants at
+both levels, the hand-off views and their check. Open, none of it in
+`signoff/pending`:
 
+- The flat skew aim: 82.9 ps at SS in r16 against the 80 ps aimed at
+  (the specification's limit is 100 ps). r15's top read 61.0 ps; r16's
+  tree puts the four bank clock pins within 15.5 ps, against 3.1 ps in
+  r15. The cause was not studied.
 - The tree stage's mirroring step gives one of two results on the same
-  input (runs/r13). r14 ran the bank from an empty folder once; r15 ran
-  its tree stage again and got the same database. Release 1.2's top has
-  been built from synthesis once, in a folder copied from r14b's, not
-  from an empty folder.
+  input (runs/r13).
+- `signoff run --release` and `make check-handoff` were not run on r16;
+  both passed on r15's build.
 - The bank's two reset mutants survive (below the specified reset
   length).
-- The leaf size of the top's tree was chosen on global-route parasitics
-  read at TT (an estimate, pessimistic by about 5 ps against extraction
-  on r14b's tree); the sign-off figure is r15's 45.4 ps.
+- The protocol models do not count walks, so a repeated walk shows only
+  in the bench.
 
 ## Using it
 
@@ -100,7 +101,7 @@ ASAP7 kit with ORFS in `$FLOW_HOME`. Rumur is needed only for `make model`.
 | `make signoff` | both levels to GDS, `signoff run` on each level, then the project's own checks on the final databases; one line a level and script at the end (`SIGNOFF_THREADS`, default 12) |
 | `make handoff`, `make check-handoff` | the hand-off views in `build/handoff/` with their manifest, and their read-back and comparison with flat timing; `-selftest` damages them |
 | `make netlist-bench` | the bench's workload and peak runs on the final netlists of both levels, against the specification's figures |
-| `make bus-report` | each bus's paths, slack, stations and clock insertion, and the bank port budgets, from flat timing; `scripts/bus_plan_update.py` writes them into the bus plan, and `make bus-plan-selftest` (in CI) checks that the plan holds r15's report and that the updater stops on bad reports |
+| `make bus-report` | each bus's paths, slack, stations and clock insertion, and the bank port budgets, from flat timing; `scripts/bus_plan_update.py` writes them into the bus plan, and `make bus-plan-selftest` (in CI) checks that the plan holds r16's report and that the updater stops on bad reports |
 | `make bank-place`, `make top-place` | a level through placement; also `-synth`, `-floorplan`, `-scan`, `-pdn` |
 | `make bank-final`, `make top-final` | a level through clock tree, routing, final database and GDS; the top's final stage reads the ECO stage's database |
 | `make top-eco` | two ECO rounds on the routed top: extraction, scripted edits and repairs, rerouting |
@@ -124,7 +125,7 @@ Results go to `build/`, which a checkout may link to a cache folder.
 - `doc/models.rst`: the protocol models and what they found
 - `doc/integration.rst`: notes for chip integration
 - `doc/bus_plan.rst`: the bus plan with each bus's slack from flat timing
-- `doc/release_notes.rst`: releases 1.0, 1.0.1 and 1.1, their verdicts and open items
+- `doc/release_notes.rst`: releases 1.0 to 1.3, their verdicts and open items
 - `runs/index.rst`: the table of runs and their records
 
 ## Open items

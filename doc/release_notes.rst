@@ -31,8 +31,15 @@ and +5.7 ps; insertion 468.8 ps at SS and 299.2 ps at FF; flat skew
 82.9 ps at SS (61.0 ps in r15), within the specification's 100 ps but
 above the 80 ps aimed at; top static drop 1.43%, power 84.2 mW at TT
 (estimate); the bench on the final netlists 2.62 lookups a cycle on the
-workload, 4.0 at peak and a hit latency of 5 cycles. ``signoff run
---release`` and ``make check-handoff`` were not run on r16.
+workload, 4.0 at peak and a hit latency of 5 cycles. ``make
+check-handoff`` passes on 1.3's views: every arc of both levels' Liberty
+at SS and FF within 1.3 ps of flat timing. ``signoff run --release`` on
+the same build (its own output folders) printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS l2tlb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS l2tlb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Open in 1.3:
 

@@ -230,7 +230,7 @@ routing. Figures that rest on the SRAMs' typical-only views
      - as r09 (165,987 um2 die); top clock slew 45.4 ps at TT, flat skew 61.0 ps at SS
    * - r16
      - both
-     - commit e3956d8 (the RTL fixes of release 1.3), ``make signoff`` in a folder that started empty (bank built first at 5d025db with the same inputs): SIGNOFF PASS on both levels; flat timing, the clock report and the netlist bench pass
+     - commit e3956d8 (the RTL fixes of release 1.3), ``make signoff`` in a folder that started empty (bank built first at 5d025db with the same inputs): SIGNOFF PASS on both levels; flat timing, the clock report and the netlist bench pass; ``--release`` PASS on both; ``make check-handoff`` PASS
      - bank +5.6, top +16.7 (sign-off); +16.7 (flat)
      - 0
      - bank +9.4, top +5.7 (sign-off); +5.7 (flat, FF)

@@ -214,11 +214,23 @@ it stood with r15's figures and passes on the rewritten one. The
 integration notes take r16's port register clocks, insertion, skew, drop
 and power.
 
+After ``make signoff``, ``make handoff`` wrote 19 files in
+``build/handoff`` (manifest at commit e3956d8), and ``make
+check-handoff`` printed PASS: every arc of both levels' Liberty at SS and
+FF within 1.3 ps of flat timing (the top's clock-to-output arcs from
+-1.3 to -0.2 ps, the bank's from -0.5 to -0.2 ps), and each view's pins
+as in its LEF. ``signoff run --release`` on the same build, each level
+with its own ``--out``, the top's beside ``make check-handoff`` and a CI
+run:
+
+.. code-block:: text
+
+   SIGNOFF PASS l2tlb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS l2tlb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 What was not run
 ----------------
 
-- ``signoff run --release`` on either level.
-- ``make check-handoff`` (the hand-off views of r16 were not written).
 - ``make clock-report FLAT_DESIGN=l2tlb_bank``; the bank's sign-off
   figures equal r14b's, whose bank-alone report is in
   ``runs/r14-bank-clock.rst``.

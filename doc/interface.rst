@@ -323,12 +323,16 @@ flight when a fill with a fault was answered is walked again, since nothing
 was installed.
 
 While the miss queue has a free entry, the walker answers every walk
-within W cycles of taking it and the cores take their responses, a miss
-is answered within W + 100 cycles of its acceptance. The bound grows by W
-when the miss waits on a walk of its 2 MiB region whose fill does not
-cover it, by W for each invalidation that matches its walk, and by the
-time for which each packet taken in the meantime holds the packet channel
-(``walker_pkt_ready`` low), given below.
+within W cycles of taking it and the cores take every response in the
+cycle in which it shows, a miss is answered within W + 100 cycles of its
+acceptance. The bound grows by W when the miss waits on a walk of its
+2 MiB region whose fill does not cover it, and by W for each invalidation
+that matches its walk. It grows further by each cycle between the
+acceptance and the answer in which a packet holds the packet channel
+(``walker_pkt_ready`` low), whichever packet it is and whenever it was
+taken, and by each cycle in that time in which ``walker_req_valid`` is
+high and ``walker_req_ready`` low. A packet holds the channel for the time
+given below.
 
 .. list-table::
    :header-rows: 1

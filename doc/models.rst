@@ -8,7 +8,10 @@ miss queue, the arrays and a small page table. ``model/lookup_pipeline.m``
 follows one or two bank lanes cycle by cycle, with the miss FIFOs, the
 miss queue and the walker interface. Both are checked with rumur, which visits
 every state that a model can reach at the small sizes given below. The
-models follow the specification, not the RTL.
+models are written from the specification, not from the RTL. Where the
+specification did not decide a case when they were written, the models
+made a choice, and the table at the end gives each choice and where it
+differs from the specification as it stands.
 
 Walker channel model
 --------------------
@@ -317,45 +320,62 @@ taken out. These copies are not kept.
      - invariant ``one valid entry for one page``, or set full where the
        set holds both pages
 
-Decisions the specification leaves open
----------------------------------------
+Choices made in the models
+--------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Choice in the models
+     - Against the specification
    * - What a miss waits on
      - Any pending or walking entry of its 2 MiB region; a zombie is out
        of every match.
+     - Differs: a miss whose key equals that of a waiting request waits
+       with that request, so the key is walked once.
    * - When a walk is outstanding
      - From the cycle its request is placed in the walker request
        register, so an invalidation taken then marks it.
+     - Same.
    * - A walk matched by an invalidation
      - Every fill then out for the entry is dropped and the walk is sent
        again at once, which relies on the walker's order for one entry.
+     - Differs: the walk is sent again once its dropped fill has
+       returned.
    * - A waiting entry whose walk ends without covering it
      - It is walked on its own at once; several such entries can walk at
        once, and one then turns zombie when another's fill answers it.
+     - Differs for a repeated key, which the specification walks once.
    * - Fence of invalidation done
      - Responses formed before the step in which the block takes the
        invalidation. Fills go on meanwhile; a second invalidation and a
        configuration wait.
+     - Same in effect; the specification can take the second packet
+       earlier and holds its effect until the done is taken.
    * - Probe and write
      - A lookup reads the set as written up to its edge I+2, and a fill
        picks its way at I+2 and writes it at I+4.
+     - Differs: the bank forwards its writes; only the 2 MiB array reads
+       its valid and LRU bits without forwarding.
    * - Marking at a fill write
      - Lookups in the lane registers and in the merge are marked by any
        fill, misses in a FIFO and the parked replay only by a covering
        one. An operation issued at the write edge is not marked.
+     - Same.
    * - Miss queue timing
      - One FIFO head a cycle, from any lane, not in the cycle the miss is
        pushed. A fill taken in the cycle of an allocation covers the new
        entry.
+     - Same; the specification does not say whether a miss can leave its
+       FIFO in the cycle in which it is pushed.
    * - Parked replay
      - A replay that is not issued in the cycle its miss is taken is
        parked. While one is parked, other marked misses wait in their
        FIFOs.
+     - Same for a replay whose lane has no room; the specification does
+       not say where a replay not issued for another reason waits.
    * - Internal operations in one lane
      - Any of a fill, a completion and a replay may win, except that a
        completion goes before a replay.
+     - Same; the specification does not order a fill and a completion.

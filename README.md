@@ -69,6 +69,10 @@ Closed in release 1.3: the repeated walk of a key behind a region walk
 and the ready outputs at reset (r16, bench cases failing on the RTL
 before), the specification's miss bound and the places that a reader
 had to guess, and a build of both levels from an empty folder (r16).
+Closed since 1.3, in the documents alone: the miss bound counts every
+cycle in which a packet holds the packet channel or a walker message
+waits, and the models chapter marks where its choices differ from the
+specification.
 Closed before: the bank's skew share (r14), the top's clock slew at TT
 and its bank input slews (r15), specification, RTL at full size (WAYS =
 8) and RTL freeze, bench and protocol models, coverage and mutants at
@@ -84,7 +88,11 @@ both levels, the hand-off views and their check. Open, none of it in
 - The bank's two reset mutants survive (below the specified reset
   length).
 - The protocol models do not count walks, so a repeated walk shows only
-  in the bench.
+  in the bench. Three of their choices differ from the specification
+  (the models chapter, Choices made in the models): a key repeated behind
+  a region walk is walked for each copy, a walk matched by an
+  invalidation is sent again at once, and a lookup reads the set as
+  written up to its edge I+2.
 
 ## Using it
 

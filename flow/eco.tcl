@@ -280,11 +280,74 @@ foreach inst [$block getInsts] {
     $pin $arrival $registers_median $count]
 }
 
-# 4. slew and load with a margin
+# 4. clock gates within gate_clock_window of the registers' median. The
+# tree stage leaves each gate on the leaf that the builder gave it, and the
+# builder balances a gate by its clock pin, so that its registers come its
+# own delay later. In run r16 the top's registers spread from 386.0 to
+# 468.8 ps at SS in flat timing, 82.9 ps against the 80 ps aimed at, while
+# the banks' registers lay within 391.1 to 443.4 ps: about 100 gates of a
+# few registers each, on early leaves, came first (a gate fed straight from
+# a tree buffer at 386.0 ps), and 14 gates of 8 to 20 registers came last,
+# each 40 to 46 ps behind its clock pin. A gate whose earliest register is
+# early gets delay buffers at its clock pin, their count fixed from the
+# extracted arrivals before any insertion; one whose latest register is
+# late takes the stronger gate, which drives a register load of 23 fF in
+# 32 ps at SS against 49 ps.
+set gate_clock_window 30.0
+set gate_delay_master BUFx2_ASAP7_75t_L
+set gate_delay_ps 18.0
+set gate_strong_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set gates_delayed 0
+set gate_delays 0
+set gates_strengthened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set times {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend times [clock_arrival_ps "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {![llength $times]} {
+    continue
+  }
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  set name [$inst getName]
+  if {$earliest < $registers_median - $gate_clock_window} {
+    set deficit [expr {$registers_median - $gate_clock_window - $earliest}]
+    set count [expr {min(3, int(ceil($deficit / $gate_delay_ps)))}]
+    lassign [$inst getLocation] x y
+    set base [string map {\\ {} [ _ ] _ . _} $name]
+    for {set added 1} {$added <= $count} {incr added} {
+      insert_buffer -buffer_cell $gate_delay_master -load_pins [get_pins $name/CLK] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${base}_delay_$added -net_name ${base}_delay_${added}_net
+    }
+    puts [format "gate %s: registers at %.1f to %.1f ps, registers' median %.1f ps: %d delay buffers" \
+      $name $earliest $latest $registers_median $count]
+    incr gates_delayed
+    incr gate_delays $count
+  } elseif {$latest > $registers_median + $gate_clock_window && [$inst getMaster] ne $gate_strong_master} {
+    puts [format "gate %s: registers at %.1f to %.1f ps, registers' median %.1f ps: %s for %s" \
+      $name $earliest $latest $registers_median [$gate_strong_master getName] [[$inst getMaster] getName]]
+    $inst swapMaster $gate_strong_master
+    incr gates_strengthened
+  }
+}
+puts "clock gates: $gates_delayed early with $gate_delays delay buffers, $gates_strengthened late made stronger"
+
+# 5. slew and load with a margin
 repair_design -slew_margin 10 -cap_margin 10
 report_check_types -max_slew -max_capacitance -violators
 
-# 5. a hard block's input whose slew at SS is above block_input_slew_fraction
+# 6. a hard block's input whose slew at SS is above block_input_slew_fraction
 # of its view's limit gets a buffer of its own at the pin, where a level sets
 # that fraction. repair_design splits loads and sizes drivers, which does not
 # help where the driver's own input edge is slow: in run r14's top an INVx1
@@ -328,7 +391,7 @@ if {[info exists block_input_slew_fraction]} {
   }
 }
 
-# 6. setup at the slow corner and hold at the fast one, with the round's
+# 7. setup at the slow corner and hold at the fast one, with the round's
 # margins (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN in ps) for the step to the
 # rerouted wires
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]

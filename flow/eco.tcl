@@ -286,20 +286,43 @@ foreach inst [$block getInsts] {
 # own delay later. In run r16 the top's registers spread from 386.0 to
 # 468.8 ps at SS in flat timing, 82.9 ps against the 80 ps aimed at, while
 # the banks' registers lay within 391.1 to 443.4 ps: about 100 gates of a
-# few registers each, on early leaves, came first (a gate fed straight from
-# a tree buffer at 386.0 ps), and 14 gates of 8 to 20 registers came last,
-# each 40 to 46 ps behind its clock pin. A gate whose earliest register is
-# early gets delay buffers at its clock pin, their count fixed from the
-# extracted arrivals before any insertion; one whose latest register is
-# late takes the stronger gate, which drives a register load of 23 fF in
-# 32 ps at SS against 49 ps.
+# few registers each, on early leaves, came first (one fed straight from a
+# tree buffer at 386.0 ps), and the miss queue's gates came last, 40 to
+# 46 ps behind their clock pins on leaves that arrive late.
+#
+# A gate whose earliest register is early gets delay buffers at its clock
+# pin, their count fixed from the extracted arrivals before any insertion.
+# A gate whose latest register is late, the latest first, moves to the leaf
+# within gate_reach_um whose arrival, with a wire estimate and the gate's
+# own delay, brings its registers nearest the median and at least 5 ps
+# earlier; a leaf takes at most two gates more, since each adds its pin
+# and wire to the leaf's load. A first version of this step gave the late
+# gates the strongest gate cell in place: its clock pin loads a leaf 2.7
+# times as much as the gate it replaced, and the latest gate of run r17's
+# first ECO round came 3 ps earlier for it, its leaf that much later.
 set gate_clock_window 30.0
 set gate_delay_master BUFx2_ASAP7_75t_L
 set gate_delay_ps 18.0
-set gate_strong_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set gate_reach_um 40.0
+# the leaves that a late gate may move to: tree nets whose loads are
+# registers and gates only, not a delay buffer's net, with their drivers'
+# arrivals taken before this step changes any load
+set leaves {}
+foreach feed [tree_feeds] {
+  set net [lindex $feed 0]
+  set leaf [expr {![string match *_delay_* [[[$net getFirstOutput] getInst] getName]]}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    lappend leaves $feed
+  }
+}
 set gates_delayed 0
 set gate_delays 0
-set gates_strengthened 0
+set late_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -334,14 +357,46 @@ foreach inst [$block getInsts] {
       $name $earliest $latest $registers_median $count]
     incr gates_delayed
     incr gate_delays $count
-  } elseif {$latest > $registers_median + $gate_clock_window && [$inst getMaster] ne $gate_strong_master} {
-    puts [format "gate %s: registers at %.1f to %.1f ps, registers' median %.1f ps: %s for %s" \
-      $name $earliest $latest $registers_median [$gate_strong_master getName] [[$inst getMaster] getName]]
-    $inst swapMaster $gate_strong_master
-    incr gates_strengthened
+  } elseif {$latest > $registers_median + $gate_clock_window} {
+    lappend late_gates [list $inst $latest [expr {$latest - [clock_arrival_ps $name/CLK]}]]
   }
 }
-puts "clock gates: $gates_delayed early with $gate_delays delay buffers, $gates_strengthened late made stronger"
+
+set gates_moved 0
+set added_loads [dict create]
+foreach entry [lsort -real -decreasing -index 1 $late_gates] {
+  lassign $entry inst latest own_delay
+  set clock_pin [$inst findITerm CLK]
+  set current [$clock_pin getNet]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf net leaf_arrival x y
+    if {$net eq $current || ([dict exists $added_loads $net] && [dict get $added_loads $net] >= 2)} {
+      continue
+    }
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    if {$distance > $gate_reach_um} {
+      continue
+    }
+    set expected [expr {$leaf_arrival + $wire_ps_per_um * $distance + $own_delay}]
+    if {$best eq {} || abs($expected - $registers_median) < abs([lindex $best 1] - $registers_median)} {
+      set best [list $net $expected]
+    }
+  }
+  if {$best ne {} && [lindex $best 1] < $latest - 5.0} {
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 0]
+    dict incr added_loads [lindex $best 0]
+    incr gates_moved
+    puts [format "gate %s: latest register at %.1f ps, registers' median %.1f ps: moved from %s to %s, about %.1f ps" \
+      [$inst getName] $latest $registers_median [$current getName] [[lindex $best 0] getName] [lindex $best 1]]
+  } else {
+    puts [format "gate %s: latest register at %.1f ps, registers' median %.1f ps: no leaf 5 ps earlier within %.0f um" \
+      [$inst getName] $latest $registers_median $gate_reach_um]
+  }
+}
+puts "clock gates: $gates_delayed early with $gate_delays delay buffers; [llength $late_gates] late, $gates_moved moved"
 
 # 5. slew and load with a margin
 repair_design -slew_margin 10 -cap_margin 10

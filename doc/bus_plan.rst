@@ -22,7 +22,7 @@ Buses
 
 Slack is each bus's worst in ps, in ``func`` mode unless the row says
 ``shift``, from ``make bus-report`` on the final netlists and extracted
-parasitics of both levels of run r16. The sessions read the SRAMs'
+parasitics of both levels of run r17. The sessions read the SRAMs'
 typical-only views at every corner, so every timing figure of this
 chapter is an estimate. Paths that start or end at an SRAM, those of the
 2 MiB array buses among them, depend on those views most, and every clock
@@ -51,10 +51,10 @@ insertion below).
      - M5 and M7 pins on the north and south edges, M2 to M7 in the spine
      - 1
      - none
-     - 193.4
-     - 26.9
-     - 379.3
-     - 9.0
+     - 197.0
+     - 28.0
+     - 381.2
+     - 7.9
    * - Core response
      - port response FIFOs to ``core<p>_rsp_*`` pins; ready back
      - 4 x 66
@@ -62,10 +62,10 @@ insertion below).
      - M5 and M7 pins on the north and south edges, M2 to M7 in the spine
      - 0
      - none
-     - 111.9
-     - 60.9
-     - 331.6
-     - 23.7
+     - 110.0
+     - 59.4
+     - 329.7
+     - 21.7
    * - Issue
      - issue registers to the bank input registers
      - 4 x 122
@@ -73,10 +73,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the bank pins
      - 0
      - none
-     - 399.5
-     - 152.0
-     - 685.1
-     - 65.6
+     - 397.6
+     - 153.4
+     - 682.0
+     - 68.3
    * - Result
      - bank result registers to the port response FIFOs and miss FIFOs
      - 4 x 49
@@ -84,10 +84,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the bank pins
      - 0
      - none
-     - 30.1
-     - 227.2
-     - 464.0
-     - 110.2
+     - 29.3
+     - 226.3
+     - 457.4
+     - 108.6
    * - 2 MiB array inputs
      - issue registers and the merge's key copy to the 2 MiB array
      - 4 x 103
@@ -95,10 +95,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the SRAM pins
      - 0
      - none
-     - 166.8
-     - 44.0
-     - 545.4
-     - 11.7
+     - 164.3
+     - 43.5
+     - 544.7
+     - 9.9
    * - 2 MiB array outputs
      - 2 MiB result registers to the port response FIFOs and miss FIFOs
      - 4 x 40
@@ -106,10 +106,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the SRAM pins
      - 0
      - none
-     - 98.4
-     - 56.2
-     - 509.1
-     - 18.3
+     - 101.6
+     - 55.8
+     - 506.7
+     - 21.9
    * - Walker request
      - walker interface to ``walker_req_*`` pins; ready back
      - 82
@@ -118,10 +118,10 @@ insertion below).
        ``u_bank1`` and ``u_bank3``
      - 1
      - none
-     - 33.7
-     - 64.4
-     - 199.8
-     - 34.6
+     - 30.2
+     - 61.0
+     - 201.5
+     - 32.3
    * - Walker packet
      - ``walker_pkt_*`` pins through a port buffer in the east strip and
        the feedthrough of ``u_bank1`` to the walker interface; ready back
@@ -131,10 +131,10 @@ insertion below).
        to M6 in ``u_bank1``, M2 to M7 in the spine
      - 0
      - ``u_bank1``
-     - 52.0
-     - 66.3
-     - 196.7
-     - 35.6
+     - 52.9
+     - 65.0
+     - 196.8
+     - 34.2
    * - Feedthrough
      - ``u_bank1`` ``feed_in`` pins on its outer edge to its ``feed_out``
        pins on the interface edge, 8 to 48 um up
@@ -147,10 +147,10 @@ insertion below).
        buffer, and ``feed_out`` goes to the walker interface. ``u_bank0``,
        ``u_bank2``, ``u_bank3``: every ``feed_in`` pin tied low by a
        ``TIELOx1_ASAP7_75t_L``, every ``feed_out`` pin open
-     - 52.0
-     - 66.3
-     - 196.7
-     - 35.6
+     - 52.9
+     - 65.0
+     - 196.8
+     - 34.2
    * - Reset
      - reset distribution register to each bank's local reset register
      - 4 x 1
@@ -158,10 +158,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the bank pins
      - 0
      - none
-     - 383.1
-     - 246.8
-     - 672.2
-     - 123.0
+     - 382.7
+     - 247.4
+     - 671.9
+     - 123.3
    * - Scan (``shift``)
      - ``scan_in`` pins to each bank's four chains, and on from the bank's
        ``scan_out`` pins to top chain flops
@@ -170,10 +170,10 @@ insertion below).
      - M2 to M7 in the spine, M4 at the bank pins
      - 0
      - none
-     - 6350.5
-     - 69.1
-     - 6630.1
-     - 22.2
+     - 6350.4
+     - 66.2
+     - 6629.4
+     - 20.2
    * - Scan enable (``shift``)
      - ``scan_en`` pin to the test enable of every clock gate, 1,038 at the
        top and 278 in each bank
@@ -183,10 +183,10 @@ insertion below).
        pins
      - 0
      - none
-     - 5400.6
-     - 323.3
-     - 6059.0
-     - 195.1
+     - 5398.8
+     - 323.7
+     - 6056.7
+     - 194.6
 
 The walker packet and the feedthrough rows share their worst paths, since
 every packet path runs through the feedthrough. Each packet input passes
@@ -199,8 +199,8 @@ delay, from a ``feed_in`` pin's first cell in ``u_bank1`` to the
 against the specification's 150 ps.
 
 ``func`` mode times the scan paths too, since it times the scan input of
-every flop. There the scan bus has 44.5 ps of setup and 69.1 ps of hold at
-SS, 326.7 ps of setup and 22.2 ps of hold at FF. Each chain is stitched in
+every flop. There the scan bus has 43.7 ps of setup and 66.2 ps of hold at
+SS, 325.4 ps of setup and 20.2 ps of hold at FF. Each chain is stitched in
 the placement stage in the order of the RTL (port, bank chain, top flops,
 ``scan_out``), so the path from a ``scan_in`` pin to its bank is placed
 and repaired like any other bus. The scan inputs of the banks still arrive
@@ -234,67 +234,67 @@ their clock pins.
      - Clock at FF
    * - Core request
      - 706
-     - 325.1 to 448.7, mean 398.9
-     - 205.5 to 284.6, mean 251.6
+     - 325.0 to 449.4, mean 399.0
+     - 205.7 to 284.7, mean 251.7
    * - station ``g_port*.u_port.skid_*``
      - 324
-     - 353.3 to 448.4, mean 401.5
-     - 221.9 to 283.9, mean 252.9
+     - 354.6 to 449.4, mean 401.3
+     - 222.7 to 284.7, mean 252.7
    * - Core response
      - 346
-     - 320.7 to 458.3, mean 397.1
-     - 203.1 to 289.5, mean 250.5
+     - 321.3 to 456.5, mean 396.6
+     - 203.4 to 288.5, mean 250.1
    * - Issue
      - 1104
-     - 342.8 to 450.9, mean 387.7
-     - 213.9 to 285.9, mean 245.2
+     - 342.8 to 452.0, mean 387.4
+     - 215.6 to 286.5, mean 245.0
    * - Result
      - 3144
-     - 294.4 to 460.3, mean 393.8
-     - 188.9 to 290.7, mean 248.7
+     - 318.3 to 459.5, mean 393.3
+     - 199.5 to 290.6, mean 248.3
    * - 2 MiB array inputs
      - 812
-     - 336.7 to 456.1, mean 396.4
-     - 213.3 to 290.9, mean 250.0
+     - 344.9 to 457.1, mean 397.2
+     - 215.8 to 291.5, mean 250.3
    * - 2 MiB array outputs
      - 2705
-     - 332.0 to 460.3, mean 398.1
-     - 210.7 to 290.7, mean 250.9
+     - 348.6 to 459.5, mean 397.8
+     - 217.7 to 290.6, mean 250.6
    * - Walker request
      - 160
-     - 361.2 to 430.8, mean 392.8
-     - 225.5 to 270.8, mean 245.3
+     - 362.0 to 432.7, mean 393.8
+     - 225.9 to 271.9, mean 245.9
    * - station ``u_walker.skid_*``
      - 80
-     - 362.6 to 430.8, mean 393.5
-     - 226.7 to 270.8, mean 245.9
+     - 363.5 to 432.7, mean 394.5
+     - 227.2 to 271.9, mean 246.5
    * - Walker packet
      - 130
-     - 358.6 to 434.8, mean 394.5
-     - 224.8 to 271.4, mean 247.5
+     - 358.8 to 435.4, mean 395.2
+     - 224.7 to 272.4, mean 247.9
    * - Feedthrough
      - 130
-     - 358.6 to 434.8, mean 394.5
-     - 224.8 to 271.4, mean 247.5
+     - 358.8 to 435.4, mean 395.2
+     - 224.7 to 272.4, mean 247.9
    * - Reset
      - 5
-     - 343.9 to 417.8, mean 380.7
-     - 217.9 to 263.5, mean 240.8
+     - 343.1 to 417.2, mean 379.3
+     - 217.5 to 263.1, mean 239.9
    * - Scan
      - 48
-     - 345.8 to 444.6, mean 392.2
-     - 218.0 to 282.7, mean 249.0
+     - 346.2 to 445.2, mean 391.1
+     - 218.3 to 283.2, mean 248.4
    * - Scan enable
      - 2189
-     - 294.4 to 424.1, mean 359.9
-     - 188.9 to 274.3, mean 230.5
+     - 313.7 to 423.0, mean 359.9
+     - 199.2 to 274.4, mean 230.4
 
-The latest arrival is 460.3 ps at SS, at registers of the result bus and
-of the 2 MiB array outputs, and 290.9 ps at FF, at registers of the 2 MiB
+The latest arrival is 459.5 ps at SS, at registers of the result bus and
+of the 2 MiB array outputs, and 291.5 ps at FF, at registers of the 2 MiB
 array inputs. The specification's insertion cap of 600 ps therefore covers
-every station and every bus end with 139.7 ps to spare. The stations
-themselves are clocked by 448.4 ps (port request skid registers) and
-430.8 ps (walker request skid registers) at SS.
+every station and every bus end with 140.5 ps to spare. The stations
+themselves are clocked by 449.4 ps (port request skid registers) and
+432.7 ps (walker request skid registers) at SS.
 
 Path selection
 --------------
@@ -314,7 +314,7 @@ worst over its queries.
    * - Bus
      - Modes
      - Queries
-     - Paths (r16)
+     - Paths (r17)
    * - Core request
      - ``func``
      - ``-from`` ports ``core*_req_valid core*_req_data*``;
@@ -406,8 +406,8 @@ SDC needs (bank alone) or what the top's paths need (flat). A tied-off
 feedthrough copy has no timing, so only ``u_bank1``'s 129 ``feed_in`` and
 ``feed_out`` pins are counted. The latest time and the tightest need of a
 group can belong to different pins, so they do not give its slack. Figures
-are from run r16, in ps. Its bank was built from an empty folder in r16,
-and its figures equal r15's.
+are from run r17, in ps. Its bank is run r16's, which was built from an
+empty folder and whose figures equal r15's.
 
 .. list-table::
    :header-rows: 1
@@ -425,81 +425,81 @@ and its figures equal r15's.
      - 488 of 488
      - arrives 0 to 550
      - arrives -15.7 to 579.7, needed by 693.8, slack 120.7
-     - arrives 92.3 to 373.7, needed by 694.5, slack 399.5
+     - arrives 96.6 to 371.8, needed by 694.5, slack 397.6
      - arrives -8.5 to 565.7, needed by 829.9, slack 268.3
-     - arrives 40.6 to 187.5, needed by 829.4, slack 685.1
+     - arrives 43.3 to 185.2, needed by 829.4, slack 682.0
    * - ``result_*``
      - ``func``
      - 196 of 196
      - leaves 0 to 250
      - leaves 121.8 to 216.8, needed by 236.1, slack 19.4
-     - leaves 113.2 to 244.5, needed by 260.2, slack 30.1
+     - leaves 109.6 to 244.0, needed by 257.9, slack 29.3
      - leaves 61.7 to 119.7, needed by 228.4, slack 108.8
-     - leaves 54.2 to 130.6, needed by 581.7, slack 464.0
+     - leaves 52.9 to 130.5, needed by 578.5, slack 457.4
    * - ``feed_in*``
      - ``func``
      - 129 of 516
      - arrives 0 to 550
      - arrives -11.2 to 613.9, needed by 579.9, slack 5.6
-     - arrives -1.6 to 669.8, needed by 672.0, slack 52.0
+     - arrives -0.0 to 671.7, needed by 674.8, slack 52.9
      - arrives -6.1 to 586.9, needed by 622.3, slack 56.7
-     - arrives -2.4 to 615.3, needed by 783.3, slack 196.7
+     - arrives -2.0 to 617.2, needed by 785.5, slack 196.8
    * - ``feed_out*``
      - ``func``
      - 129 of 516
      - leaves 0 to 730
      - leaves 72.5 to 710.4, needed by 715.7, slack 5.6
-     - leaves 85.7 to 754.4, needed by 782.9, slack 52.0
+     - leaves 87.2 to 756.3, needed by 785.7, slack 52.9
      - leaves 43.2 to 651.8, needed by 708.0, slack 56.7
-     - leaves 47.6 to 680.2, needed by 848.1, slack 196.7
+     - leaves 48.0 to 682.2, needed by 850.2, slack 196.8
    * - ``rst_n``
      - ``func``
      - 4 of 4
      - arrives 0 to 300
      - arrives -15.2 to 318.9, needed by 820.7, slack 501.8
-     - arrives 174.6 to 439.8, needed by 818.1, slack 383.1
+     - arrives 175.2 to 440.3, needed by 818.2, slack 382.7
      - arrives -8.3 to 310.2, needed by 894.2, slack 584.0
-     - arrives 89.5 to 226.8, needed by 893.4, slack 672.2
+     - arrives 89.8 to 227.2, needed by 893.4, slack 671.9
    * - ``scan_en``
      - ``shift``
      - 4 of 4
      - arrives 0 to 3000
      - arrives -18.4 to 3011.5, needed by 9462.3, slack 6450.8
-     - arrives 240.2 to 3647.0, needed by 9445.6, slack 5802.5
+     - arrives 244.5 to 3645.8, needed by 9445.8, slack 5803.6
      - arrives -11.0 to 3005.4, needed by 9670.4, slack 6665.1
-     - arrives 155.9 to 3372.1, needed by 9659.4, slack 6289.8
+     - arrives 158.6 to 3370.2, needed by 9659.5, slack 6291.8
    * - ``scan_in*``
      - ``shift``
      - 16 of 16
      - arrives 0 to 3000
      - arrives -19.3 to 3013.7, needed by 9809.6, slack 6799.3
-     - arrives 238.7 to 3461.8, needed by 9792.0, slack 6350.5
+     - arrives 241.0 to 3462.0, needed by 9791.8, slack 6350.4
      - arrives -11.5 to 3006.5, needed by 9891.7, slack 6887.0
-     - arrives 124.6 to 3265.5, needed by 9880.3, slack 6630.1
+     - arrives 126.4 to 3266.3, needed by 9880.3, slack 6629.4
    * - ``scan_in*``
      - ``func``
      - 16 of 16
      - arrives 0 to 300
      - arrives -15.3 to 322.3, needed by 809.6, slack 490.7
-     - arrives 238.9 to 767.8, needed by 792.0, slack 44.5
+     - arrives 239.6 to 768.7, needed by 791.8, slack 43.7
      - arrives -8.3 to 311.9, needed by 891.7, slack 581.6
-     - arrives 127.3 to 569.0, needed by 880.3, slack 326.7
+     - arrives 127.8 to 570.4, needed by 880.3, slack 325.4
    * - ``scan_out*``
      - ``shift``
      - 16 of 16
      - leaves 0 to 7000
      - leaves 121.3 to 225.5, needed by 6977.7, slack 6752.2
-     - leaves 101.3 to 259.7, needed by 9684.3, slack 9485.6
+     - leaves 101.5 to 259.7, needed by 9687.3, slack 9488.8
      - leaves 59.3 to 115.9, needed by 6973.1, slack 6857.3
-     - leaves 47.3 to 127.6, needed by 9785.6, slack 9690.1
+     - leaves 47.4 to 127.6, needed by 9787.8, slack 9692.5
    * - ``scan_out*``
      - ``func``
      - 16 of 16
      - leaves 0 to 700
      - leaves 121.3 to 225.5, needed by 686.2, slack 460.7
-     - leaves 101.3 to 259.7, needed by 684.3, slack 485.6
+     - leaves 101.5 to 259.7, needed by 687.3, slack 488.8
      - leaves 59.3 to 115.9, needed by 678.6, slack 562.7
-     - leaves 47.3 to 127.6, needed by 785.6, slack 690.1
+     - leaves 47.4 to 127.6, needed by 787.8, slack 692.5
 
 .. list-table::
    :header-rows: 1
@@ -511,14 +511,14 @@ and its figures equal r15's.
      - Slew, FF, bank alone and flat
    * - ``issue_*``
      - BUFx4_ASAP7_75t_R drive
-     - 239 BUFx2_ASAP7_75t_R, 91 BUFx3_ASAP7_75t_R, 77 BUFx6f_ASAP7_75t_R, 56 BUFx5_ASAP7_75t_R, 23 BUFx2_ASAP7_75t_L, 2 INVx1_ASAP7_75t_L
-     - 31.0 and 36.1
+     - 238 BUFx2_ASAP7_75t_R, 91 BUFx3_ASAP7_75t_R, 77 BUFx6f_ASAP7_75t_R, 56 BUFx5_ASAP7_75t_R, 24 BUFx2_ASAP7_75t_L, 2 INVx1_ASAP7_75t_L
+     - 31.0 and 36.0
      - 15.7 and 20.2
    * - ``result_*``
      - 4 fF load
      - 13.7 fF
-     - 38.6 and 116.9
-     - 17.3 and 49.3
+     - 38.6 and 117.4
+     - 17.3 and 49.5
    * - ``feed_in*``
      - BUFx4_ASAP7_75t_R drive
      - 129 BUFx2_ASAP7_75t_L
@@ -526,29 +526,29 @@ and its figures equal r15's.
      - 74.0 and 95.6
    * - ``feed_out*``
      - 4 fF load
-     - 19.9 fF
-     - 29.3 and 80.0
-     - 15.5 and 39.2
+     - 19.8 fF
+     - 29.3 and 79.7
+     - 15.5 and 39.1
    * - ``rst_n``
      - BUFx4_ASAP7_75t_R drive
      - 2 BUFx3_ASAP7_75t_R, 2 BUFx2_ASAP7_75t_R
-     - 15.7 and 29.6
+     - 15.7 and 29.5
      - 7.1 and 13.9
    * - ``scan_en``
      - BUFx4_ASAP7_75t_R drive
      - 3 BUFx3_ASAP7_75t_R, 1 BUFx5_ASAP7_75t_R
-     - 16.8 and 25.1
-     - 7.9 and 13.0
+     - 16.8 and 24.3
+     - 7.9 and 12.8
    * - ``scan_in*``
      - BUFx4_ASAP7_75t_R drive
      - 9 BUFx2_ASAP7_75t_R, 4 BUFx3_ASAP7_75t_R, 2 BUFx2_ASAP7_75t_L, 1 BUFx2_ASAP7_75t_SL
-     - 19.0 and 32.7
-     - 9.3 and 15.4
+     - 19.0 and 33.7
+     - 9.3 and 15.9
    * - ``scan_out*``
      - 4 fF load
-     - 18.1 fF
-     - 39.4 and 154.5
-     - 17.3 and 64.9
+     - 18.2 fF
+     - 39.4 and 155.0
+     - 17.3 and 65.1
 
 .. list-table::
    :header-rows: 1
@@ -559,68 +559,68 @@ and its figures equal r15's.
      - Clock pin, FF
      - Flop mean, FF
    * - u_bank0
-     - 218.7 to 254.8
-     - 398.6
-     - 143.9 to 169.0
-     - 255.2
+     - 216.2 to 252.0
+     - 396.0
+     - 142.1 to 167.0
+     - 253.4
    * - u_bank1
-     - 213.1 to 248.7
-     - 392.5
-     - 139.1 to 163.7
-     - 250.1
+     - 210.8 to 246.1
+     - 390.0
+     - 137.4 to 161.9
+     - 248.3
    * - u_bank2
-     - 210.2 to 245.5
-     - 389.5
-     - 137.1 to 161.6
-     - 248.0
+     - 209.4 to 244.6
+     - 388.6
+     - 136.8 to 161.2
+     - 247.7
    * - u_bank3
-     - 204.5 to 239.2
-     - 383.5
-     - 133.0 to 157.1
-     - 243.8
+     - 203.6 to 238.3
+     - 382.6
+     - 132.7 to 156.7
+     - 243.5
 
-The clock pins meet their budget: at most 254.8 ps at SS against 280 ps,
-and the four late arrivals within 15.5 ps of each other against 20 ps
+The clock pins meet their budget: at most 252.0 ps at SS against 280 ps,
+and the four late arrivals within 13.8 ps of each other against 20 ps
 (``make clock-report``, which works from unrounded arrivals). A bank's
 mean flop clock comes about 162 ps after the midpoint of its pin's early
 and late arrivals at SS.
 
 The bank-alone slack in the table comes from the bank's routed database
 alone against its SDC. The bank's own sign-off of that database reads
-+5.6 ps of setup (the feedthrough) and +9.4 ps of hold overall in run r16,
-the same as in r15.
++5.6 ps of setup (the feedthrough) and +9.4 ps of hold overall in runs
+r15 to r17.
 Against the budgets the flat top compares as follows:
 
-- ``issue_*`` arrive by 373.7 ps at SS, 206.0 ps earlier than the budget
+- ``issue_*`` arrive by 371.8 ps at SS, 207.9 ps earlier than the budget
   allows at the bank's cells (579.7 ps).
-- ``result_*`` leave by 244.5 ps against 216.8 ps alone, since the loads
-  are up to 13.7 fF against 4 fF. The top needs them by 260.2 ps, 24.1 ps
-  after the SDC does (236.1 ps), so the group has 30.1 ps of slack against
+- ``result_*`` leave by 244.0 ps against 216.8 ps alone, since the loads
+  are up to 13.7 fF against 4 fF. The top needs them by 257.9 ps, 21.8 ps
+  after the SDC does (236.1 ps), so the group has 29.3 ps of slack against
   19.4 ps alone.
-- The walker packet reaches ``u_bank1``'s feedthrough 55.9 ps later than
-  the budget (669.8 against 613.9 ps). On its way from the port it passes
+- The walker packet reaches ``u_bank1``'s feedthrough 57.8 ps later than
+  the budget (671.7 against 613.9 ps). On its way from the port it passes
   a strip buffer (``BUFx2_ASAP7_75t_L``), where the budget has a
   ``BUFx4_ASAP7_75t_R`` at the pin; the report gives the feedthrough's
   inputs 154.5 ps of slew at SS against 110.8 ps alone (its slew column,
-  not read further here). The top's packet registers need it 92.1 ps
-  later than the bank's SDC does (672.0 against 579.9 ps), so the
-  feedthrough's slack grows from 5.6 to 52.0 ps. ``feed_out`` carries up
-  to 19.9 fF, and each of its outputs drives one gate of the walker
+  not read further here). The top's packet registers need it 94.9 ps
+  later than the bank's SDC does (674.8 against 579.9 ps), so the
+  feedthrough's slack grows from 5.6 to 52.9 ps. ``feed_out`` carries up
+  to 19.8 fF, and each of its outputs drives one gate of the walker
   interface.
-- ``rst_n`` arrives 120.9 ps later than the budget (439.8 against
-  318.9 ps), with 383.1 ps of slack.
+- ``rst_n`` arrives 121.4 ps later than the budget (440.3 against
+  318.9 ps), with 382.7 ps of slack.
 
-The scan inputs leave their budget. ``scan_in`` arrives up to 445.5 ps
-later than the budget in ``func`` (767.8 against 322.3 ps) and 448.1 ps
-later in ``shift``, and ``scan_en`` 635.5 ps later in ``shift``. Their
-slew at the bank's cells is at most 32.7 ps at SS, and ``scan_in`` keeps
-44.5 ps of setup slack in ``func``. The 10 ns shift period leaves more
+The scan inputs leave their budget. ``scan_in`` arrives up to 446.4 ps
+later than the budget in ``func`` (768.7 against 322.3 ps) and 448.3 ps
+later in ``shift``, and ``scan_en`` 634.3 ps later in ``shift``. Their
+slew at the bank's cells is at most 33.7 ps at SS, and ``scan_in`` keeps
+43.7 ps of setup slack in ``func``. The 10 ns shift period leaves more
 than 5.8 ns of slack in ``shift``.
 
-On ``issue_*`` and ``rst_n`` the flat slew at the bank's cells is 36.1 and
-29.6 ps, against 31.0 and 15.7 ps with the budget's driver. At the outputs
-the top's loads raise the slew of ``result_*`` (116.9 against 38.6 ps) and
-``scan_out*`` (154.5 against 39.4 ps). The bank's timing views limit the
+On ``issue_*`` and ``rst_n`` the flat slew at the bank's cells is 36.0 and
+29.5 ps, against 31.0 and 15.7 ps with the budget's driver. At the outputs
+the top's loads raise the slew of ``result_*`` (117.4 against 38.6 ps) and
+``scan_out*`` (155.0 against 39.4 ps). The bank's timing views limit the
 slew at every data input to 40 ps, but they time the pin with its own
 capacitance only, so the top's sign-off, which times the banks through
 those views, does not see the slews of the flat figures.
@@ -642,12 +642,12 @@ bank port times, port drivers and bank clock pins row for row, each bus's
 four slack figures and each bus's path count. It stops without writing
 when a table or a row is missing or the report is another run's; the
 prose figures are written by hand from the same report. ``make
-bus-plan-selftest`` checks that this chapter holds run r16's report
-(``tests/cases/bus_plan/buses_r16.rst``, written by ``make bus-report``),
+bus-plan-selftest`` checks that this chapter holds run r17's report
+(``tests/cases/bus_plan/buses_r17.rst``, written by ``make bus-report``),
 and that the updater stops on that report with a row removed and when
 named for another run. It failed on this chapter as it stood with an
 earlier run's figures each time it was pointed at a new report, last with
-run r15's figures once it named r16's report. A session loads the design
+run r16's figures once it named r17's report. A session loads the design
 exactly as flat timing does (below), by sourcing
 ``scripts/flat_timing.tcl`` up to its loading step, so the same inputs and
 the same checks on them apply. ``TOP_NETLIST``, ``TOP_SPEF``,
@@ -658,8 +658,8 @@ which flat timing reads too. The two differ in one place: flat timing's
 2 MiB array queries also end at the SRAM pins, while the report's end at
 registers only, because ``all_registers`` does not return the SRAMs. On
 r09 both gave the same worst slack for these buses.
-For r16 a flat session took about 90 to 120 s and a bank session 16 to
-22 s, beside a sign-off run.
+For r17 a flat session took about 105 to 180 s and a bank session 18 to
+20 s, beside a sign-off run and the netlist bench.
 
 A flat session finds the objects of every query of its mode before it
 times any, then searches each query for setup and for hold, collects the

@@ -91,6 +91,11 @@ First review
        fed through tap buffers and each gate hung on the leaf that suits
        its registers; the bank alone reads insertion 223.3 ps and skew
        36.5 ps at SS (131.9 and 22.0 ps at FF), within its 250 and 50 ps.
+       runs/r17 (``make clock-report``, flat, final databases, the top's
+       clock gates balanced in its ECO stage): insertion 459.8 ps at SS
+       and 294.1 ps at FF, skew 69.7 and 45.6 ps, bank clock pins at most
+       252.0 ps within 13.8 ps, SRAM hold at least 8.3 ps at FF; run r16
+       read 82.9 ps at SS before that step.
        runs/r15 (``make clock-report``, flat, final databases, the top's
        leaves at 10 registers within 25 um): insertion 455.3 ps at SS and
        286.5 ps at FF, skew 61.0 and 39.7 ps (limit 100, 80 aimed), bank

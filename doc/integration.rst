@@ -4,8 +4,9 @@ Integration notes
 These notes are for the chip team that places the 32 copies of ``l2tlb``
 in the cluster floorplans, one copy a cluster. Every copy is the same
 hardened block with the same views, and each has its own clock tap, reset,
-scan chains and bump sites. Figures come from run r16 (release 1.3),
-unless a section names another run.
+scan chains and bump sites. Figures come from run r17 (release 1.3's
+layouts with the top's clock gates balanced in its ECO), unless a section
+names another run.
 
 Views
 -----
@@ -110,7 +111,7 @@ The block's SDC budgets the core ports at 350 ps of input and output delay,
 the walker ports at 550 ps, and ``rst_n``, ``scan_en``, ``scan_in`` and
 ``scan_out`` at 300 ps, each against the mean clock arrival at the block's
 registers, and every port at 3,000 ps in ``shift``. In flat timing of run
-r16 that mean is 394.8 ps at SS and 250.4 ps at FF (``make bus-report``).
+r17 that mean is 394.0 ps at SS and 249.8 ps at FF (``make bus-report``).
 Inputs are driven by a ``BUFx4_ASAP7_75t_R``, and outputs carry 4 fF, the
 walker outputs 10 fF.
 The budgets assume that the neighbour registers its side of each port.
@@ -125,7 +126,7 @@ The block has one clock, ``clk``. Its insertion, from the pin to any flop
 or SRAM clock pin, is at most 600 ps. The cores and the fabric tap the same
 cluster tree at the block's insertion, so that the registers on both sides
 of a port see about the same edge. The port registers are clocked as
-follows (``make bus-report``, run r16, ps from the edge at ``clk``).
+follows (``make bus-report``, run r17, ps from the edge at ``clk``).
 
 .. list-table::
    :header-rows: 1
@@ -136,28 +137,28 @@ follows (``make bus-report``, run r16, ps from the edge at ``clk``).
      - FF, earliest to latest
      - FF, mean
    * - core request
-     - 325.1 to 448.7
-     - 398.9
-     - 205.5 to 284.6
-     - 251.6
+     - 325.0 to 449.4
+     - 399.0
+     - 205.7 to 284.7
+     - 251.7
    * - core response
-     - 320.7 to 458.3
-     - 397.1
-     - 203.1 to 289.5
-     - 250.5
+     - 321.3 to 456.5
+     - 396.6
+     - 203.4 to 288.5
+     - 250.1
    * - walker request
-     - 361.2 to 430.8
-     - 392.8
-     - 225.5 to 270.8
-     - 245.3
+     - 362.0 to 432.7
+     - 393.8
+     - 225.9 to 271.9
+     - 245.9
    * - walker packet
-     - 358.6 to 434.8
-     - 394.5
-     - 224.8 to 271.4
-     - 247.5
+     - 358.8 to 435.4
+     - 395.2
+     - 224.7 to 272.4
+     - 247.9
 
-Over the whole block the insertion is 468.8 ps at SS and 299.2 ps at FF,
-with 82.9 ps and 56.1 ps of skew (``make clock-report``, run r16). A tap
+Over the whole block the insertion is 459.8 ps at SS and 294.1 ps at FF,
+with 69.7 ps and 45.6 ps of skew (``make clock-report``, run r17). A tap
 near 395 ps at SS and 250 ps at FF therefore matches the port registers
 within their spread. In scan shift the clock runs at 100 MHz with ``scan_en`` high,
 which also enables every clock gate.
@@ -213,7 +214,7 @@ stitches the chains in this order and writes their lengths to
    :header-rows: 1
 
    * - Chains
-     - Flops each (run r16)
+     - Flops each (run r17)
    * - 0
      - 1,482 (1,082 in ``u_bank0``)
    * - 1 to 15
@@ -237,9 +238,9 @@ origin must therefore lie on the cluster's bump grid.
 
 The static drop is budgeted at TT, with each SRAM at 1.5 mW, at 1% inside
 a bank and 2% at the top, each rail. Sign-off gives 0.39% in the bank
-and 1.43% at the top on both rails (10 mV on each, run r16), from the
-block's own 96 points a rail. The block draws 84.2 mW at TT on the
-workload run (r16), an estimate.
+and 1.43% at the top on both rails (10 mV on each, run r17), from the
+block's own 96 points a rail. The block draws 84.4 mW at TT on the
+workload run (r17), an estimate.
 
 Figures on the SRAMs' typical-only views
 ----------------------------------------
@@ -252,5 +253,5 @@ is an estimate:
   and in flat timing: the 2 MiB array buses, the banks' lookups, the SRAM
   hold margins, and the SDCs' doubled derate of 10% on the SRAMs;
 - the clock insertion and skew, which include the SRAMs' clock pin loads;
-- the power of 83.2 mW, with each SRAM counted at a fixed 1.5 mW;
+- the power of 84.4 mW, with each SRAM counted at a fixed 1.5 mW;
 - the static IR drop of both levels, which rests on that power.

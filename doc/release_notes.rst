@@ -1,6 +1,47 @@
 Release notes
 =============
 
+After release 1.3
+-----------------
+
+``main`` after release 1.3 has release 1.3's RTL and bank, and the top
+of run r17 (runs/r17-gate-balance.rst): release 1.3's top rebuilt from
+its routed database by an ECO stage that now balances the top's clock
+gates. It is not a release: ``signoff run --release`` was not run on
+r17.
+
+What changed since 1.3:
+
+- The top's ECO stage delays each clock gate whose registers come more
+  than 30 ps before the registers' median, and moves each one more than
+  30 ps after it to an earlier leaf nearby. The flat skew at SS fell
+  from 82.9 ps to 69.7 ps, within the 80 ps aimed at.
+- The interface's miss bound counts every cycle in which a packet holds
+  the packet channel or a walker message waits, and the models chapter
+  gives each of its choices against the specification.
+- The bus plan carries run r17's figures (``make bus-report``).
+
+Figures (r17): ``signoff run`` printed SIGNOFF PASS for the bank (29
+checks, r16's bank) and the top (30 checks); top setup +23.0 ps and hold
++8.3 ps at sign-off; flat ``func`` +23.0 ps setup at SS and +7.9 ps hold
+at FF, ``shift`` +5,398.8 and +6.5 ps; insertion 459.8 ps at SS and
+294.1 ps at FF; flat skew 69.7 ps at SS and 45.6 ps at FF; bank clock
+pins within 13.8 ps at SS; top clock slew 47.8 ps at TT; top static drop
+1.43%, power 84.4 mW at TT (estimate); the bench on the final netlists
+2.62 lookups a cycle on the workload, 4.0 at peak and a hit latency of 5
+cycles. ``make check-handoff`` passes on r17's views: every arc within
+1.3 ps of flat timing.
+
+Open after 1.3:
+
+- ``signoff run --release`` on r17's build.
+- The bank clock pins' spread (13.8 ps at SS), which comes from the
+  coupling of the trunk's last nets.
+- The tree stage's mirroring step gives one of two results on the same
+  input (r13).
+- The two bank reset mutants and the SRAMs' typical-only views stay as in
+  1.0.
+
 Release 1.3
 -----------
 

@@ -314,19 +314,24 @@ stage now feeds each SRAM through a tap buffer at its net's driver and
 hangs each gate on the leaf that brings its registers nearest their
 median; the bank of run r14 reads 36.5 ps at SS and 22.0 ps at FF, so the
 bank's 50 ps is met. The flat skew, which the 100 ps bounds, passes:
-82.9 ps at SS in run r16, above the 80 ps aimed at (61.0 ps in run r15,
-80.3 ps in run r14). The top's part is the spread of the four bank clock
-pins (15.5 ps in run r16, 3.1 ps in run r15) and the distance between the banks' registers and
-the top's own, which the tree stage holds to within half a delay buffer
-(about 13 ps), so 30 ps covers it. The plan's first split of 40 and 40 ps
-gave the top more than it uses and the bank less. The split gives the
-top's own registers no share of their own: in run r14 both ends of the
-flat spread (80.3 ps) were top registers. The top's tree leaves are
-smaller since run r15 (10 registers within 25 um, against the bank's 20
-within 50 um), because a leaf net is routed on M2 and M3 outside the clock
-layers and a large leaf loses its edge in the wire (64.8 ps of clock slew
-at TT in run r14, 46.8 ps in run r16). In run r16 both ends of the flat
-spread are top registers, a port's store register and a miss-queue entry.
+69.7 ps at SS in run r17, within the 80 ps aimed at (82.9 ps in run r16,
+61.0 ps in run r15, 80.3 ps in run r14). The top's part is the spread of
+the four bank clock pins (13.8 ps in run r17, 3.1 ps in run r15) and the
+distance between the banks' registers and the top's own, which the tree
+stage holds to within half a delay buffer (about 13 ps), so 30 ps covers
+it. The plan's first split of 40 and 40 ps gave the top more than it uses
+and the bank less. The split gives the top's own registers no share of
+their own: in runs r14 and r16 both ends of the flat spread were top
+registers. The top's tree leaves are smaller since run r15 (10 registers
+within 25 um, against the bank's 20 within 50 um), because a leaf net is
+routed on M2 and M3 outside the clock layers and a large leaf loses its
+edge in the wire (64.8 ps of clock slew at TT in run r14, 46.8 ps in run
+r16). The top's tree stage leaves each clock gate on its builder's leaf,
+so a gate's registers come its own delay, 25 to 46 ps, after its clock
+pin; the top's ECO stage therefore delays a gate whose registers come
+more than 30 ps before the registers' median and moves one more than
+30 ps after it to an earlier leaf nearby. In run r17 the flat spread runs
+from a bank's SRAM clock pin (390.1 ps) to a miss-queue entry (459.8 ps).
 
 SRAM clock pins are balanced with the flops. The SRAMs need 50 ps of hold
 at the fast corner, which is met with delay cells, so room for about five

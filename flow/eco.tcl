@@ -298,8 +298,9 @@ foreach inst [$block getInsts] {
 # earlier; a leaf takes at most two gates more, since each adds its pin
 # and wire to the leaf's load. A first version of this step gave the late
 # gates the strongest gate cell in place: its clock pin loads a leaf 2.7
-# times as much as the gate it replaced, and the latest gate of run r17's
-# first ECO round came 3 ps earlier for it, its leaf that much later.
+# times as much as the gate it replaced, and after the first ECO round of
+# run r17's first try the latest register, behind such a gate, came at
+# 475.3 ps against 464.3 ps before the round.
 set gate_clock_window 30.0
 set gate_delay_master BUFx2_ASAP7_75t_L
 set gate_delay_ps 18.0

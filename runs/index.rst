@@ -237,6 +237,15 @@ routing. Figures that rest on the SRAMs' typical-only views
      - 0
      - pass (sign-off drc and lvs)
      - as r09 (165,987 um2 die); top clock slew 46.8 ps at TT, flat skew 82.9 ps at SS
+   * - r17
+     - l2tlb
+     - commit 0dc3ea6 (the ECO's clock gate step), from r16's routed top; bank ECO rerun byte for byte r16's; the steps of ``make signoff`` by hand: SIGNOFF PASS on both levels; flat timing, the clock report and the netlist bench pass; ``make check-handoff`` PASS; not ``--release``. A first try (47a2ac7, stronger gates) read 83.8 ps of flat skew after its first ECO round and was stopped
+     - top +23.0 (sign-off); +23.0 (flat)
+     - 0
+     - top +8.3 (sign-off); +7.9 (flat, FF)
+     - 0
+     - pass (sign-off drc and lvs)
+     - as r09 (165,987 um2 die); top clock slew 47.8 ps at TT, flat skew 69.7 ps at SS
 
 Records:
 
@@ -256,3 +265,4 @@ Records:
 - `r14-bank-clock.rst` (also trial r14a)
 - `r15-top-clock.rst` (release 1.2)
 - `r16-rtl-fixes.rst` (release 1.3)
+- `r17-gate-balance.rst` (also the stopped first try)

@@ -49,27 +49,27 @@ bus-report-selftest:
 
 .PHONY: bus-report bus-report-selftest
 
-# the bus plan's tables must hold run r16's report (tests/cases/bus_plan,
-# written by make bus-report on r16's final databases), and the updater
+# the bus plan's tables must hold run r17's report (tests/cases/bus_plan,
+# written by make bus-report on r17's final databases), and the updater
 # must stop on a report with a row missing and on another run's report
 bus_plan_selftest := $(BUS_OUT)/plan_selftest
 bus_plan_update = python3 scripts/bus_plan_update.py
 bus-plan-selftest:
 	@rm -rf $(bus_plan_selftest) && mkdir -p $(bus_plan_selftest)
 	@cp doc/bus_plan.rst $(bus_plan_selftest)/plan.rst
-	@$(bus_plan_update) tests/cases/bus_plan/buses_r16.rst $(bus_plan_selftest)/plan.rst r16 \
-	  | tee $(bus_plan_selftest)/same.log | grep -q 'already holds the figures of run r16' \
-	  || { cat $(bus_plan_selftest)/same.log; echo "FAIL bus plan: its tables are not run r16's report"; exit 1; }
+	@$(bus_plan_update) tests/cases/bus_plan/buses_r17.rst $(bus_plan_selftest)/plan.rst r17 \
+	  | tee $(bus_plan_selftest)/same.log | grep -q 'already holds the figures of run r17' \
+	  || { cat $(bus_plan_selftest)/same.log; echo "FAIL bus plan: its tables are not run r17's report"; exit 1; }
 	@cmp -s doc/bus_plan.rst $(bus_plan_selftest)/plan.rst || { echo "FAIL bus plan: the updater changed it"; exit 1; }
-	@echo "PASS bus plan: its tables hold run r16's report"
-	@sed '/^   \* - Walker request$$/,+3d' tests/cases/bus_plan/buses_r16.rst > $(bus_plan_selftest)/missing_row.rst
-	@if $(bus_plan_update) $(bus_plan_selftest)/missing_row.rst $(bus_plan_selftest)/plan.rst r16 \
+	@echo "PASS bus plan: its tables hold run r17's report"
+	@sed '/^   \* - Walker request$$/,+3d' tests/cases/bus_plan/buses_r17.rst > $(bus_plan_selftest)/missing_row.rst
+	@if $(bus_plan_update) $(bus_plan_selftest)/missing_row.rst $(bus_plan_selftest)/plan.rst r17 \
 	  > $(bus_plan_selftest)/missing_row.log 2>&1; then echo "FAIL bus plan: a report with a row missing passed"; exit 1; fi
 	@grep -q 'rows of table' $(bus_plan_selftest)/missing_row.log || { cat $(bus_plan_selftest)/missing_row.log; exit 1; }
 	@echo "PASS bus plan: a report with a row missing stops the updater"
-	@if $(bus_plan_update) tests/cases/bus_plan/buses_r16.rst $(bus_plan_selftest)/plan.rst r15 \
+	@if $(bus_plan_update) tests/cases/bus_plan/buses_r17.rst $(bus_plan_selftest)/plan.rst r16 \
 	  > $(bus_plan_selftest)/other_run.log 2>&1; then echo "FAIL bus plan: another run's report passed"; exit 1; fi
-	@grep -q 'is not the report of run r15' $(bus_plan_selftest)/other_run.log || { cat $(bus_plan_selftest)/other_run.log; exit 1; }
+	@grep -q 'is not the report of run r16' $(bus_plan_selftest)/other_run.log || { cat $(bus_plan_selftest)/other_run.log; exit 1; }
 	@cmp -s doc/bus_plan.rst $(bus_plan_selftest)/plan.rst || { echo "FAIL bus plan: a failed update wrote the plan"; exit 1; }
 	@echo "PASS bus plan: another run's report stops the updater"
 

@@ -2014,6 +2014,58 @@ module l2tlb_tb;
     end
   endtask
 
+  // One lookup alone: the walks that it starts and its translation.
+  task automatic lone_lookup(key_t k, int walks, string what);
+    int from;
+    int id;
+    from = walker.mark();
+    id = ask(random.below(4), k, 0);
+    wait_result(id);
+    tick(2);
+    expect_walks(from, k, KEY_EXACT, walks, what);
+    expect_result(id, k, 0, what);
+  endtask
+
+  // One address in two spaces that differ in one bit, in each array: each
+  // space walks once, then each hits with its own translation. An entry
+  // compared on part of its space would miss in its own space or hit in
+  // the other one.
+  task automatic case_spaces();
+    key_t k;
+    key_t other;
+    bit found;
+    string what;
+    if (walker.enable_2m !== 1'b1 || walker.enable_1g !== 1'b1)
+      fail("bench: the 2 MiB or 1 GiB array is off before the case of spaces");
+    for (int size = 0; size < 3; size++)
+      for (int space = 0; space < 4; space++)
+        for (int bit_number = 0; bit_number < 2; bit_number++) begin
+          found = 0;
+          for (int i = 0; i < 100000 && !found; i++) begin
+            k = '0;
+            k.space = 2'(space);
+            k.vmid = 16'd150;
+            k.asid = 16'(1 + size);
+            k.vpn = 36'(random.next());
+            other = k;
+            other.space = k.space ^ 2'(1 << bit_number);
+            found = unused(k) && unused(other) && usable(k, size, -1) && usable(other, size, -1);
+          end
+          if (!found) begin
+            fail($sformatf("bench: no page of size %0d in spaces %0d and %0d", size, k.space, other.space));
+            return;
+          end
+          claim(k);
+          claim(other);
+          what = $sformatf("size %0d, space %0d then %0d", size, k.space, other.space);
+          lone_lookup(k, 1, {what, ": first space walks"});
+          lone_lookup(other, 1, {what, ": second space walks"});
+          lone_lookup(k, 0, {what, ": first space hits"});
+          lone_lookup(other, 0, {what, ": second space hits"});
+        end
+    settle();
+  endtask
+
   task automatic run_directed_b();
     start_run();
     case_large_entries();
@@ -2024,6 +2076,7 @@ module l2tlb_tb;
     case_stale_second_walk();
     case_done_waits();
     case_done_order();
+    case_spaces();
     finish_run();
   endtask
 

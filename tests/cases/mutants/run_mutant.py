@@ -34,6 +34,7 @@ MUTATIONS = {
         "edits": [],
         "runs": [
             ("top", "+test=directed_a", "pass"),
+            ("top", "+test=directed_b", "pass"),
             ("bank", "+in_flight=fill +reset_cycles=1", "pass"),
             ("bank", "+in_flight=fill +reset_cycles=2", "pass"),
             ("bank", "+in_flight=flush +reset_cycles=1", "pass"),
@@ -50,6 +51,13 @@ MUTATIONS = {
             ("l2tlb_bank.v", PICK_INSTANCE, PICK_INSTANCE.replace("l2tlb_bank_pick ", "l2tlb_bank_pick_match ")),
         ],
         "runs": [("top", f"+test=directed_a +stuck_way={way}", "fail") for way in range(1, 8)],
+    },
+    "space_2m": {
+        "edits": [
+            ("l2tlb_array2m.v", "      wire [1:0]   space = entry[52:51];",
+             "      wire [1:1]   space = entry[52:51];"),
+        ],
+        "runs": [("top", "+test=directed_b", "fail")],
     },
     "probe_fill_reset": {
         "edits": [

@@ -20,6 +20,12 @@ What changed since 1.3:
   the packet channel or a walker message waits, and the models chapter
   gives each of its choices against the specification.
 - The bus plan carries run r17's figures (``make bus-report``).
+- The bench's ``directed_b`` ends with ``case_spaces``: one address in
+  two spaces that differ in one bit, in each array, each walked once and
+  then hit with its own translation. With a 2 MiB entry's space
+  compared on one bit, the bench passed all 12 runs before the case, and
+  ``directed_b`` fails now (tests/cases/mutants). The RTL is unchanged;
+  the bench with the case ran on the RTL alone, not on the netlists.
 
 Figures (r17): ``signoff run`` printed SIGNOFF PASS for the bank (29
 checks, r16's bank) and the top (30 checks); top setup +23.0 ps and hold
@@ -35,6 +41,7 @@ cycles. ``make check-handoff`` passes on r17's views: every arc within
 Open after 1.3:
 
 - ``signoff run --release`` on r17's build.
+- The bench with ``case_spaces`` on the synthesized and final netlists.
 - The bank clock pins' spread (13.8 ps at SS), which comes from the
   coupling of the trunk's last nets.
 - The tree stage's mirroring step gives one of two results on the same

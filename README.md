@@ -22,7 +22,10 @@ level's RTL in two places: a key asked again while it waits on another
 key's walk of its 2 MiB region is walked once, and every ready output is
 low from the third rising edge after `rst_n` is seen low. `make
 bus-report` wrote the bus plan's figures from r17's build. The figures
-below are r17's unless a row names another run. Timing and power through
+below are r17's unless a row names another run. The bench gained
+`case_spaces` after r17 (commit 0bd2fc6): its RTL runs, coverage and
+mutant draw below come from CI's sign-off checks at that commit, and its
+runs on the netlists are r17's, made before the case. Timing and power through
 the SRAMs rest on their typical-only views, so they are estimates.
 
 RTL freeze: declared at the RTL of commit 9d6a8ea and changed since only
@@ -36,11 +39,11 @@ commit message.
 | Sustained lookups a cycle (workload) | at least 2.4 | 2.62 RTL, 2.62 final netlists | sign-off bench (r17); `make netlist-bench` (r17) |
 | Peak lookups a cycle | at least 4.0 | 4.0 RTL, 4.0 final netlists | sign-off bench (r17); `make netlist-bench` (r17) |
 | Hit latency | at most 6 cycles | 5 RTL, 5 final netlists | sign-off bench (r17); `make netlist-bench` (r17) |
-| Bench runs passing | 12 of 12 | 12 of 12, also on both levels' synthesized and final netlists | sign-off bench and gatesim (r17) |
-| Mutants caught, top | 85% of all, 70% in control | 30 of 30, 20 of 20 | sign-off mutants (r17) |
+| Bench runs passing | 12 of 12 | 12 of 12 on the RTL with `case_spaces`; 12 of 12 on both levels' synthesized and final netlists without it | sign-off bench (CI at 0bd2fc6); sign-off gatesim (r17) |
+| Mutants caught, top | 85% of all, 70% in control | 30 of 30, 20 of 20 | sign-off mutants (r17; the same in CI at 0bd2fc6) |
 | Mutants caught, bank | 85% of all, 70% in control | 30 of 30, 18 of 20 (two reset mutants below the specified reset length, runs/r09) | bank sign-off mutants (r17) |
 | Coverage, bank | 90% of lines and branches | 100% lines, 92.9% branches | sign-off coverage (in CI) |
-| Coverage, top | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off coverage (r17, in CI) |
+| Coverage, top | 90% of lines and branches | 99.6% lines, 99.0% branches | sign-off coverage (CI at 0bd2fc6; the same at r17) |
 | Protocol models | no error | no error in 8 runs | `make model` |
 | Cells, bank and top | at most 24,000 and 98,000 (twice each level's logic) | bank 9,919; top 49,474 (54,676 synthesized) | sign-off size (r17) |
 | Top flops (20 chains of 1,500) | at most 12,688 | 12,345 registers; chains of 1,482 to 1,483 | sign-off (r17); `make check-floorplan` (r17) |
@@ -72,7 +75,11 @@ had to guess, and a build of both levels from an empty folder (r16).
 Closed since 1.3, in the documents alone: the miss bound counts every
 cycle in which a packet holds the packet channel or a walker message
 waits, and the models chapter marks where its choices differ from the
-specification. Closed in r17: the flat skew aim (69.7 ps at SS against
+specification. Closed since 1.3 in the bench: with a 2 MiB entry's
+space compared on one bit, the bench passed all 12 runs; `case_spaces`
+now looks up one address in two spaces that differ in one bit, in each
+array, and `directed_b` fails on that fault (tests/cases/mutants,
+`space_2m`). Closed in r17: the flat skew aim (69.7 ps at SS against
 the 80 ps aimed at; 82.9 ps in r16, from the top's unbalanced clock
 gates).
 Closed before: the bank's skew share (r14), the top's clock slew at TT
@@ -83,6 +90,8 @@ both levels, the hand-off views and their check. Open, none of it in
 
 - `signoff run --release` on r17's build (not run; it passed on release
   1.3's build, r16).
+- The bench with `case_spaces` has not run on the synthesized or final
+  netlists; the sign-off's gatesim last ran at r17, before the case.
 - The four bank clock pins lie within 13.8 ps at SS (3.1 ps in r15): the
   trunk's last nets, of equal resistance, carry 6.4 to 14.4 fF of
   extracted capacitance with their neighbours' coupling (runs/r17). They
